@@ -14,9 +14,9 @@ Port               Dir   Bits   Clock      Function
 =================  ====  =====  =========  ==================================================
 core_clk           in    1      n/a        core clock
 core_rst_n         in    1      async      core reset, active low
-sym_valid          in    1      core_clk   a block of symbols is presented
+sym_valid          in    1      core_clk   a block of symbols is presented, else a gap
 sym_level          in    64     core_clk   2-bit code of lane i in bits 2i+1:2i
-dac_valid          out   1      core_clk   a block of samples is presented
+dac_valid          out   1      core_clk   a block of samples is presented, else zero
 dac_sample         out   256    core_clk   sample of lane i in bits 8i+7:8i
 err_valid          in    1      core_clk   an error word is presented
 err_sign           in    32     core_clk   error sign of lane i in bit i, 1 = negative
@@ -48,12 +48,18 @@ reg_*           2.0 ns in and out            2.0 ns in and out
 2 Data interfaces
 =================
 
-A block is accepted in each cycle in which ``sym_valid`` is high and the
-core is out of reset. There is no back-pressure, and gaps of any length are
-allowed. Each accepted block leaves on ``dac_sample`` with ``dac_valid``
-high exactly LATENCY core cycles later, in order. LATENCY is a property of
-the RTL and is given in section 6. While ``dac_valid`` is low,
-``dac_sample`` holds its last value; it is zero after a core reset.
+The first block after a core reset is the one presented in the first cycle
+in which ``sym_valid`` is high (section 5 gives the earliest cycle). From
+then on the core takes a block in every cycle. A cycle in which
+``sym_valid`` is low is a gap, which the core sends as a block of zero
+samples and writes to its history as such, and the block after a gap starts
+its dense feedback afresh (design specification, section 5.1). There is no
+back-pressure, and gaps of any length are allowed.
+
+Each block leaves on ``dac_sample`` exactly LATENCY core cycles after it is
+presented, in order, with ``dac_valid`` high for a block of symbols and low
+for a gap. LATENCY is given in section 6. ``dac_sample`` is zero whenever
+``dac_valid`` is low, gaps and the time before the first block included.
 
 An error word is accepted in each cycle in which ``err_valid`` is high and
 the core is out of reset (section 4 of the design specification). Words
@@ -75,10 +81,11 @@ Address        Name          Access  Content
 0x0001         CONTROL       RW      bit 0: adapt C1 and C2; bit 8 + t: adapt R_t
 0x0002         ERR_DELAY     RW      bits 3:0: error latency E = 8 + value core cycles
 0x0003         STATUS        RW1C    bit 0: late commit (write 1 to clear); bit 1: commit armed
-                                     (RO); bit 2: history filled, 64 blocks since reset (RO)
-0x0004         BLOCK_COUNT   RO      bits 15:0: blocks accepted since the core reset, modulo 65,536
-0x0005         COMMIT        RW      write: bits 15:0 = N, arms a commit; read: bits 15:0 = last
-                                     N, bit 16 = armed
+                                     (RO); bit 2: history filled, 64 blocks since reset (RO);
+                                     bit 3: commit refused (write 1 to clear)
+0x0004         BLOCK_COUNT   RO      bits 15:0: block count b, gap blocks included, modulo 65,536
+0x0005         COMMIT        RW      write: bits 15:0 = N, arms a commit unless one is armed;
+                                     read: bits 15:0 = N of the last armed commit, bit 16 = armed
 0x0010         C1            RW      bits 8:0; write to shadow, read the value in use
 0x0011         C2            RW      bits 8:0; as C1
 0x0020 + t     R_t           RW      bits 4:0; as C1
@@ -96,7 +103,9 @@ either the old or the new setting.
 All register port signals are sampled at the rising edge of ``reg_clk``.
 
 1. The master drives ``reg_addr``, ``reg_write`` and ``reg_wdata`` and raises
-   ``reg_req``, and holds all four until it samples ``reg_ack`` high.
+   ``reg_req``, and holds all four until it samples ``reg_ack`` high or the
+   register reset is asserted. ``reg_req`` must be low while ``reg_rst_n`` is
+   low.
 2. A request is accepted at an edge at which ``reg_req`` is high, the port is
    idle and the register domain is out of reset.
 3. The access is carried out in the core. ``reg_ack`` is then high for
@@ -113,7 +122,10 @@ acknowledge while the core is out of reset.
 
 The table gives the outcome wherever an access meets a reset of either
 domain. In every case an accepted request gets at most one ``reg_ack``, and
-no access is carried out twice.
+no access is carried out twice. A master that held ``reg_req`` high through
+a register reset would make a new request after it, and a cancelled write
+could then be carried out twice, which is why ``reg_req`` must be low during
+the reset.
 
 ==============================================  ===============================================
 Case                                            Outcome
@@ -123,9 +135,11 @@ Core in reset when the request reaches it       Not carried out until the core l
 Core reset after the access was carried out,    Acknowledged once. A written value is then
 before the acknowledge                          cleared by the reset.
 Request while the register domain is in reset   Not accepted.
-Register reset before the acknowledge           Withdrawn: no ``reg_ack``. The access is carried
+Register reset before the acknowledge           Cancelled: no ``reg_ack``. The access is carried
                                                 out once or not at all, depending on whether the
-                                                core had taken it; the order is free.
+                                                core had taken it; the order is free. The master
+                                                drops ``reg_req`` and may request again once
+                                                ``reg_rst_n`` is high.
 First edge after the register reset ends        A request is accepted as soon as any withdrawn
                                                 access has finished in the core.
 Both resets together                            Withdrawn; the core's registers are reset.
@@ -146,8 +160,11 @@ Commit and adaptation step at one edge            The committed value is taken; 
                                                   dropped for that field only.
 Commit and a read of the same field               The read returns the old or the new value;
                                                   the order is free.
-Two writes of one field before a commit           The last value is committed.
-COMMIT written while a commit is armed            The new N replaces the old one.
+Two writes of one field before a commit write     The last value is committed.
+Shadow write while a commit is armed              Kept, and marked for the next commit write.
+COMMIT written while a commit is armed            Refused: the armed commit keeps its N and
+                                                  fields, and STATUS.refused is set.
+COMMIT written at the edge at which one applies   Refused, as above.
 Delay change while the tap is in use              The tap is masked in the first block under
                                                   the new delay.
 Read of BLOCK_COUNT during traffic                A count from within the access; the order is
@@ -159,13 +176,19 @@ Read of BLOCK_COUNT during traffic                A count from within the access
 
 ``core_rst_n`` must be low for at least 48 ``core_clk`` cycles and
 ``reg_rst_n`` for at least 8 ``reg_clk`` cycles. The design specification,
-section 6.2, gives what each reset clears. The core accepts blocks from the
-third rising edge of ``core_clk`` after ``core_rst_n`` is sampled high.
+section 6.2, gives what each reset clears.
+
+``sym_valid`` must be low at the first four rising edges of ``core_clk``
+after ``core_rst_n`` rises. The core's reset synchronizer releases at the
+second or the third of those edges, depending on how it resolves, so an
+earlier block could be lost in one tributary and not in another.
+``reg_req`` must be low while ``reg_rst_n`` is low.
 
 6 Latency
 =========
 
 A block presented with ``sym_valid`` high in cycle t leaves with
-``dac_valid`` high in cycle t + 20. A register access takes five
+``dac_valid`` high in cycle t + 20. A gap in cycle t, after the first block,
+leaves as zero samples with ``dac_valid`` low in cycle t + 20. A register access takes five
 ``reg_clk`` cycles from acceptance to ``reg_ack`` in simulation at the base
 period.

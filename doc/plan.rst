@@ -76,9 +76,9 @@ Tap t contributes the sample D_t symbols earlier, weighted by r_t::
     RS[n] = sat_6((sum over unmasked taps t of R_t * X[n - D_t] + 32) >> 6)
 
 R_t * X is in units of 1/2048, so RS is rounded to the sample unit of 1/32.
-A tap is masked for block b when fewer than 64 blocks have been accepted
-since the core reset (b < 64), or when its delay in block b differs from its
-delay in block b - 1 (section 5.3). A masked tap contributes zero.
+A tap is masked for block b when b < 64 (section 5.1), or when its delay in
+block b differs from its delay in block b - 1 (section 5.4). A masked tap
+contributes zero.
 
 3.3 Base value
 --------------
@@ -92,7 +92,8 @@ The linear part of the recursion is unrolled over the window::
 
 PA does not depend on earlier samples and is computed ahead of the
 reflection loop. Symbols, RS values and offsets of symbols before the first
-block after a core reset are taken as zero.
+block after a core reset, and those of a gap block (section 5.1), are taken
+as zero.
 
 3.4 Candidates and selection
 ----------------------------
@@ -109,7 +110,8 @@ X is V reduced modulo 8 into [-4, 4), and k is the offset of that reduction,
 clipped to the three values that the next lanes select on. The sample of
 symbol n is the candidate chosen by (k[n-1], k[n-2]), and its offset is
 k[n]. The chain is resolved across the 32 lanes of a block, seeded by the
-last two offsets of the previous block (zero after a core reset).
+last two offsets of the previous block (zero after a core reset or a gap
+block).
 
 3.5 Departure from the sample-serial recursion
 ----------------------------------------------
@@ -148,7 +150,8 @@ that it has received. err_sign[i] = 1 means that the error of lane i was
 negative. The word accepted in cycle t (``err_valid`` high) refers to the
 block that was on ``dac_sample`` in cycle t - E, where E is the error
 latency, 8 to 23 core cycles, set in the register ERR_DELAY. If
-``dac_valid`` was low in cycle t - E, the word is ignored.
+``dac_valid`` was low in cycle t - E (no block, or a gap block), the word
+is ignored.
 
 4.2 Correlation
 ---------------
@@ -179,42 +182,65 @@ step, and the delay from a sample to its step is about 40 blocks, so the
 swing stays under one LSB. A step is added when its enable in CONTROL is set:
 bit 0 for C1 and C2, bit 8 + t for R_t. GR_t of a tap masked in block b is
 not added. The step of the word accepted in cycle t is added at the end of
-cycle t + 3, so it is used by blocks accepted in cycle t + 2 and later.
+cycle t + 3, so it is used by blocks taken in cycle t + 2 and later.
 
 5 Coefficients, commits and masking
 ===================================
 
-5.1 Values in use
+5.1 Blocks and the block count
+------------------------------
+
+After a core reset the core is idle until ``sym_valid`` is first high
+(section 6.2 gives when it may be). That block is block 0, and from then on
+the core takes one block in every cycle, because the DAC line, and with it
+every echo that the taps cancel, moves on by one block in every cycle. A
+cycle in which ``sym_valid`` is low carries a gap block. Its symbols and
+samples are zero, the zero samples are written to the history, and the next
+block sees zero symbols, RS values and offsets in its windows and seed, so
+the dense feedback starts again as after a reset. A gap block leaves with
+``dac_valid`` low and ``dac_sample`` zero.
+
+The block count b runs from zero, gap blocks included, modulo 65,536.
+
+5.2 Values in use
 -----------------
 
-The core counts accepted blocks from zero after each core reset, modulo
-65,536. The block accepted in cycle t uses the coefficients, delays and
+The block taken in cycle t uses the coefficients, delays and
 masks as they stand at the end of cycle t + 1, including every change made
 at that edge. Every pipeline stage keeps its own copy of what it needs and
 switches it when that block reaches it, so no block mixes old and new
 values.
 
-5.2 Commits
+5.3 Commits
 -----------
 
-C1, C2, R_t and D_t are written into shadow fields. A field that has been
-written since the last commit is marked. A write of COMMIT with a block
-count N arms a commit. The commit applies to the first block accepted after
-the write whose count b satisfies (b - N) mod 65,536 < 32,768. At the end of
-the cycle after the one that accepts block b, every marked field is copied into the
+C1, C2, R_t and D_t are written into shadow fields, and a field that has
+been written since the last commit write is marked. A write of COMMIT with
+a block count N, made while no commit is armed, copies every marked field
+into the commit's own set of fields, clears the marks and arms the commit.
+The commit applies to the first block taken after the write whose count b
+satisfies (b - N) mod 65,536 < 32,768, so N may lie at most 32,767 blocks
+ahead, and a count further ahead is taken as passed. At the end of the cycle
+after the one that takes block b, every field of the set is copied into the
 coefficient in use (an accumulator is loaded with the value and zero
-fraction bits), the marks are cleared and the commit is disarmed. If b is
-not N the commit arrived late, and STATUS.late is set.
+fraction bits) and the commit is disarmed. If b is not N the commit arrived
+late, and STATUS.late is set.
 
-A field that is written again before the commit applies takes the last
-value. A step of adaptation that lands at the same edge as a commit is
-dropped for each committed field and added for the others. A second COMMIT
-write while a commit is armed replaces N. Fields that were not written keep
-their adapted values.
+A write of COMMIT while a commit is armed, up to and including the edge at
+which it applies, is refused. The armed commit keeps its N and its fields,
+and STATUS.refused is set. Shadow writes made while a commit is armed stay
+marked for the next commit write. Software that writes R_1 = 3, commits it
+for block 10,000, and then writes R_1 = 7 therefore sees 3 from block 10,000
+and 7 only after a second commit written once the first has applied.
+
+A field that is written twice before a commit write takes the last value. A
+step of adaptation that lands at the same edge as a commit is dropped for
+each committed field and added for the others. Fields that are not in the
+commit's set keep their adapted values.
 
 A delay outside 448 to 1,984 is stored as the nearer end of that range.
 
-5.3 Delay changes and the history
+5.4 Delay changes and the history
 ---------------------------------
 
 A tap whose delay changes at block b is masked in block b, because the older
@@ -262,8 +288,15 @@ reset alone
 - leaves the memories unchanged; the 64-block mask covers them.
 
 While the core is in reset, ``sym_valid`` and ``err_valid`` are ignored and
-no register access is carried out. The core accepts blocks from the third
-rising edge after ``core_rst_n`` is sampled high.
+no register access is carried out. The synchronizer ends the core reset at
+the second rising edge of ``core_clk`` after ``core_rst_n`` rises, or at the
+third when ``core_rst_n`` rises close to an edge, and the core can take a
+block from the edge after that. ``sym_valid`` must therefore be low at the
+first four rising edges after ``core_rst_n`` rises.
+The first block sent is then block 0 in every tributary, whichever way each
+synchronizer resolves. A block sent earlier can be lost, and the four
+tributaries would then count blocks apart and apply one commit to
+different blocks.
 
 ``reg_rst_n`` must be held low for at least 8 ``reg_clk`` cycles, which is
 at least 45 ``core_clk`` cycles. A register reset alone clears the register
@@ -322,7 +355,8 @@ wait, so the symbol part of the base sum is ready when the block reaches the
 loop.
 
 The table gives the stages of block b, counted from the cycle A in which
-the block is accepted into the core (the cycle after ``sym_valid``).
+the block is taken into the core (the cycle after the one in which
+``sym_valid`` is sampled).
 
 =======  ==========================================================
 Cycle    Stage
