@@ -10,11 +10,13 @@ module thp_base #(
   input                         rst,
   input                         scan_en,
   input                         sym_valid,
+  input                         sym_gap,
   input      [63:0]             sym_level,
   input      [107:0]            wt_h,
   input                           sum_valid,
   input      [3*32*SUM_WIDTH-1:0] sum_rows,
   output reg                      base_valid,
+  output reg                      base_gap,
   output reg [3*32*23-1:0]        base_rows
 );
 
@@ -65,6 +67,7 @@ module thp_base #(
 
   wire         clock_capture;
   reg          valid_symbol;
+  reg          gap_symbol;
   reg  [63:0]  code;
   reg  [107:0] weight;
   reg  [125:0] weight_triple;
@@ -102,14 +105,17 @@ module thp_base #(
     else
       valid_symbol <= sym_valid;
 
+  always @(posedge clk)
+    gap_symbol <= sym_gap;
+
   // ==========================================================================
   // Symbol history
   // ==========================================================================
 
   // Lanes 23 to 31 of the previous block. Before the first block after a
-  // reset the history symbols count as zero, which no code gives, so their
-  // rows take 3 H_j in place of 2 c H_j to cancel the -3 H_j of the
-  // constant.
+  // reset and after a gap the history symbols count as zero, which no code
+  // gives, so their rows take 3 H_j in place of 2 c H_j to cancel the -3 H_j
+  // of the constant.
   wire        clock_history;
   reg  [17:0] code_history;
   reg         history_known;
@@ -128,7 +134,7 @@ module thp_base #(
     if (rst)
       history_known <= 1'b0;
     else
-      history_known <= 1'b1;
+      history_known <= ~gap_symbol;
 
   // Lane e of the window is history lane 23 + e for e < 9, else lane e - 9.
   // Lane 31 has no later lane that reads it.
@@ -262,6 +268,7 @@ module thp_base #(
 
   wire        clock_refl;
   reg         valid_base;
+  reg         gap_base;
   reg  [191:0] refl_sum;
 
   wire [191:0] refl_now;
@@ -293,11 +300,14 @@ module thp_base #(
     else
       valid_base <= sum_valid;
 
+  always @(posedge clk)
+    gap_base <= gap_symbol;
+
   // ==========================================================================
   // Reflection history
   // ==========================================================================
 
-  // RS of lanes 26 to 31 of the previous block, zero after a reset
+  // RS of lanes 26 to 31 of the previous block, zero after a reset or a gap
   wire        clock_refl_history;
   reg  [35:0] refl_history;
 
@@ -309,7 +319,7 @@ module thp_base #(
   );
 
   always @(posedge clock_refl_history)
-    if (rst)
+    if (rst || gap_base)
       refl_history <= 36'd0;
     else
       refl_history <= refl_sum[191:156];
@@ -424,5 +434,8 @@ module thp_base #(
       base_valid <= 1'b0;
     else
       base_valid <= valid_base;
+
+  always @(posedge clk)
+    base_gap <= gap_base;
 
 endmodule

@@ -10,8 +10,10 @@ module thp_candidates (
   input                  wt_valid,
   input      [116:0]     wt_k,
   input                  base_valid,
+  input                  base_gap,
   input      [3*32*23-1:0] base_rows,
   output reg             cand_valid,
+  output reg             cand_gap,
   output reg [32*18-1:0] cand_offset,
   output reg [32*8-1:0]  cand_low,
   output reg [71:0]      cand_term
@@ -134,5 +136,8 @@ module thp_candidates (
       cand_valid <= 1'b0;
     else
       cand_valid <= base_valid;
+
+  always @(posedge clk)
+    cand_gap <= base_gap;
 
 endmodule

@@ -144,10 +144,16 @@ module thp_coef #(
   reg  [15:0] commit_block;
   reg         commit_armed;
   reg         commit_late;
+  reg         commit_refused;
+
+  // A COMMIT write is refused while a commit is armed, in the cycle of its
+  // apply as well.
+  wire commit_accept = write_commit & ~commit_armed;
+  wire commit_refuse = write_commit & commit_armed;
 
   thp_clock_gate u_gate_commit (
     .clk         (clk),
-    .enable      (write_commit | rst),
+    .enable      (commit_accept | rst),
     .test_enable (scan_en),
     .gated_clk   (clock_commit)
   );
@@ -161,13 +167,11 @@ module thp_coef #(
   wire [15:0] commit_distance = block_count - commit_block;
   wire        commit_apply    = commit_armed & blk_accept & ~commit_distance[15];
 
-  // A COMMIT write at the edge of an apply arms the next commit, so the write
-  // counts as coming after that block.
   always @(posedge clk)
     if (rst)
       commit_armed <= 1'b0;
     else
-      commit_armed <= write_commit | (commit_armed & ~commit_apply);
+      commit_armed <= commit_accept | (commit_armed & ~commit_apply);
 
   always @(posedge clk)
     if (rst)
@@ -176,10 +180,17 @@ module thp_coef #(
       commit_late <= (commit_apply & (commit_distance != 16'd0)) |
                      (commit_late & ~(write_status & acc_wdata[0]));
 
+  always @(posedge clk)
+    if (rst)
+      commit_refused <= 1'b0;
+    else
+      commit_refused <= commit_refuse | (commit_refused & ~(write_status & acc_wdata[3]));
+
   // ==========================================================================
   // Written marks
   // ==========================================================================
 
+  // Writes made while a commit is armed stay marked for the next one
   reg            mark_c1;
   reg            mark_c2;
   reg [TAPS-1:0] mark_refl;
@@ -192,16 +203,41 @@ module thp_coef #(
       mark_refl  <= {TAPS{1'b0}};
       mark_delay <= {TAPS{1'b0}};
     end else begin
-      mark_c1    <= write_c1 | (mark_c1 & ~commit_apply);
-      mark_c2    <= write_c2 | (mark_c2 & ~commit_apply);
-      mark_refl  <= write_refl | (mark_refl & {TAPS{~commit_apply}});
-      mark_delay <= write_delay | (mark_delay & {TAPS{~commit_apply}});
+      mark_c1    <= write_c1 | (mark_c1 & ~commit_accept);
+      mark_c2    <= write_c2 | (mark_c2 & ~commit_accept);
+      mark_refl  <= write_refl | (mark_refl & {TAPS{~commit_accept}});
+      mark_delay <= write_delay | (mark_delay & {TAPS{~commit_accept}});
     end
 
-  wire            apply_c1    = commit_apply & mark_c1;
-  wire            apply_c2    = commit_apply & mark_c2;
-  wire [TAPS-1:0] apply_refl  = {TAPS{commit_apply}} & mark_refl;
-  wire [TAPS-1:0] apply_delay = {TAPS{commit_apply}} & mark_delay;
+  // ==========================================================================
+  // Commit set
+  // ==========================================================================
+
+  // The marks and shadow values are taken on the clock of N, at an accepted
+  // COMMIT write. The values need no reset, because a clear flag keeps a
+  // value out of use.
+  reg             set_c1;
+  reg             set_c2;
+  reg  [TAPS-1:0] set_refl;
+  reg  [TAPS-1:0] set_delay;
+
+  always @(posedge clock_commit)
+    if (rst) begin
+      set_c1    <= 1'b0;
+      set_c2    <= 1'b0;
+      set_refl  <= {TAPS{1'b0}};
+      set_delay <= {TAPS{1'b0}};
+    end else begin
+      set_c1    <= mark_c1;
+      set_c2    <= mark_c2;
+      set_refl  <= mark_refl;
+      set_delay <= mark_delay;
+    end
+
+  wire            apply_c1    = commit_apply & set_c1;
+  wire            apply_c2    = commit_apply & set_c2;
+  wire [TAPS-1:0] apply_refl  = {TAPS{commit_apply}} & set_refl;
+  wire [TAPS-1:0] apply_delay = {TAPS{commit_apply}} & set_delay;
 
   // ==========================================================================
   // Dense coefficients
@@ -226,6 +262,8 @@ module thp_coef #(
   wire       clock_c2;
   reg  [8:0] shadow_c1;
   reg  [8:0] shadow_c2;
+  reg  [8:0] commit_c1;
+  reg  [8:0] commit_c2;
   reg [16:0] accumulator_c1;
   reg [16:0] accumulator_c2;
 
@@ -255,6 +293,11 @@ module thp_coef #(
     else
       shadow_c2 <= acc_wdata[8:0];
 
+  always @(posedge clock_commit) begin
+    commit_c1 <= shadow_c1;
+    commit_c2 <= shadow_c2;
+  end
+
   // A commit of the field takes the place of the step at the same edge
   thp_clock_gate u_gate_c1 (
     .clk         (clk),
@@ -267,7 +310,7 @@ module thp_coef #(
     if (rst)
       accumulator_c1 <= 17'd0;
     else if (apply_c1)
-      accumulator_c1 <= {shadow_c1, 8'd0};
+      accumulator_c1 <= {commit_c1, 8'd0};
     else
       accumulator_c1 <= dense_sum(accumulator_c1, step_c1);
 
@@ -282,7 +325,7 @@ module thp_coef #(
     if (rst)
       accumulator_c2 <= 17'd0;
     else if (apply_c2)
-      accumulator_c2 <= {shadow_c2, 8'd0};
+      accumulator_c2 <= {commit_c2, 8'd0};
     else
       accumulator_c2 <= dense_sum(accumulator_c2, step_c2);
 
@@ -317,6 +360,8 @@ module thp_coef #(
       wire        clock_delay;
       reg  [4:0]  shadow_refl;
       reg  [10:0] shadow_delay;
+      reg  [4:0]  commit_refl;
+      reg  [10:0] commit_delay;
       reg  [12:0] accumulator_refl;
       reg  [10:0] delay;
 
@@ -350,6 +395,12 @@ module thp_coef #(
         else
           shadow_delay <= delay_written;
 
+      // Commit set
+      always @(posedge clock_commit) begin
+        commit_refl  <= shadow_refl;
+        commit_delay <= shadow_delay;
+      end
+
       // Values in use
       thp_clock_gate u_gate_refl (
         .clk         (clk),
@@ -362,7 +413,7 @@ module thp_coef #(
         if (rst)
           accumulator_refl <= 13'd0;
         else if (apply_refl[t])
-          accumulator_refl <= {shadow_refl, 8'd0};
+          accumulator_refl <= {commit_refl, 8'd0};
         else
           accumulator_refl <= refl_sum(accumulator_refl, step_refl[4*t +: 4]);
 
@@ -377,7 +428,7 @@ module thp_coef #(
         if (rst)
           delay <= DELAY_MIN;
         else
-          delay <= shadow_delay;
+          delay <= commit_delay;
 
       assign refl_in_use[5*t +: 5]    = accumulator_refl[12:8];
       assign delay_in_use[11*t +: 11] = delay;
@@ -612,7 +663,7 @@ module thp_coef #(
         ADDR_ID:        read_value = ID_VALUE;
         ADDR_CONTROL:   read_value = {{(24-TAPS){1'b0}}, adapt_refl_enable, 7'd0, adapt_dense_enable};
         ADDR_ERR_DELAY: read_value = {28'd0, err_delay};
-        ADDR_STATUS:    read_value = {29'd0, history_filled, commit_armed, commit_late};
+        ADDR_STATUS:    read_value = {28'd0, commit_refused, history_filled, commit_armed, commit_late};
         ADDR_COUNT:     read_value = {16'd0, block_count};
         ADDR_COMMIT:    read_value = {15'd0, commit_armed, commit_block};
         ADDR_C1:        read_value = {{23{accumulator_c1[16]}}, accumulator_c1[16:8]};

@@ -11,6 +11,7 @@ module thp_input (
   input  [63:0] sym_level,
   output        in_valid,
   output        late_valid,
+  output        late_gap,
   output [63:0] late_level
 );
 
@@ -19,17 +20,23 @@ module thp_input (
   localparam STAGES = 13;
 
   reg  [STAGES-1:0]    valid;
+  reg  [STAGES-1:0]    gap;
   wire [64*STAGES-1:0] level;
 
   // ==========================================================================
-  // Valid bits
+  // Valid and gap bits
   // ==========================================================================
 
+  // The first block after a reset sets the first valid bit for good, so that
+  // from then on a block is taken in every cycle.
   always @(posedge clk)
     if (rst)
       valid <= {STAGES{1'b0}};
     else
-      valid <= {valid[STAGES-2:0], sym_valid};
+      valid <= {valid[STAGES-2:0], sym_valid | valid[0]};
+
+  always @(posedge clk)
+    gap <= {gap[STAGES-2:0], ~sym_valid};
 
   // ==========================================================================
   // Input register and delay stages
@@ -43,6 +50,8 @@ module thp_input (
       wire        clock;
       reg  [63:0] word;
 
+      // A gap block carries the symbols of the block before it, which the
+      // later stages ignore for a gap.
       if (stage == 0) begin : first
         assign load   = sym_valid;
         assign source = sym_level;
@@ -67,6 +76,7 @@ module thp_input (
 
   assign in_valid   = valid[0];
   assign late_valid = valid[STAGES-1];
+  assign late_gap   = gap[STAGES-1];
   assign late_level = level[64*(STAGES-1) +: 64];
 
 endmodule

@@ -10,6 +10,7 @@ module thp_output #(
   input                     rst,
   input                     scan_en,
   input                     sel_valid,
+  input                     sel_gap,
   input      [255:0]        sel_sample,
   input      [TAPS*4-1:0]   tap_sign,
   input      [TAPS-1:0]     tap_use,
@@ -28,7 +29,10 @@ module thp_output #(
   // Output register
   // ==========================================================================
 
+  // A gap leaves as zero samples with dac_valid low, and present marks every
+  // block, gaps included, for the history write.
   wire clock_output;
+  reg  present;
 
   thp_clock_gate u_gate_output (
     .clk         (clk),
@@ -38,13 +42,16 @@ module thp_output #(
   );
 
   always @(posedge clk)
-    if (rst)
+    if (rst) begin
+      present   <= 1'b0;
       dac_valid <= 1'b0;
-    else
-      dac_valid <= sel_valid;
+    end else begin
+      present   <= sel_valid;
+      dac_valid <= sel_valid & ~sel_gap;
+    end
 
   always @(posedge clock_output)
-    if (rst)
+    if (rst || sel_gap)
       dac_sample <= 256'd0;
     else
       dac_sample <= sel_sample;
@@ -69,7 +76,7 @@ module thp_output #(
 
   thp_clock_gate u_gate_count (
     .clk         (clk),
-    .enable      (dac_valid | rst),
+    .enable      (present | rst),
     .test_enable (scan_en),
     .gated_clk   (clock_count)
   );
@@ -84,7 +91,7 @@ module thp_output #(
     if (rst)
       write_enable <= 4'b0000;
     else
-      write_enable <= {4{dac_valid}};
+      write_enable <= {4{present}};
 
   genvar row;
   generate
@@ -95,7 +102,7 @@ module thp_output #(
 
       thp_clock_gate u_gate_row (
         .clk         (clk),
-        .enable      (dac_valid | rst),
+        .enable      (present | rst),
         .test_enable (scan_en),
         .gated_clk   (clock_row)
       );

@@ -8,10 +8,12 @@ module thp_select (
   input              rst,
   input              scan_en,
   input              cand_valid,
+  input              cand_gap,
   input  [32*18-1:0] cand_offset,
   input  [32*8-1:0]  cand_low,
   input  [71:0]      cand_term,
   output             sel_valid,
+  output             sel_gap,
   output [255:0]     sel_sample
 );
 
@@ -147,6 +149,7 @@ module thp_select (
 
   wire         clock_ripple;
   reg          valid_ripple;
+  reg          gap_ripple;
   reg  [431:0] table_ripple;
   reg  [647:0] span_ripple;
   reg  [255:0] low_ripple;
@@ -171,6 +174,9 @@ module thp_select (
       valid_ripple <= 1'b0;
     else
       valid_ripple <= cand_valid;
+
+  always @(posedge clk)
+    gap_ripple <= cand_gap;
 
   // ==========================================================================
   // Composition and the seed
@@ -199,13 +205,15 @@ module thp_select (
   wire [80:0] span_0_7 = compose(span_0_3, span_4_7);
 
   // The seed is the state after the last lane of the previous block, the
-  // pair (0, 0) after a reset. It is applied only in the last level, so the
-  // loop from the seed back to itself is one choice.
+  // pair (0, 0) after a reset or a gap. It is applied only in the last
+  // level, so the loop from the seed back to itself is one choice. A gap
+  // clears it through the reset's own term, so the loop gains no logic.
   localparam [8:0] SEED_RESET = 9'b000010000;
 
   wire         clock_entry;
   reg  [8:0]   seed;
   reg          valid_entry;
+  reg          gap_entry;
   reg  [71:0]  entry_state;
   reg  [431:0] table_entry;
   reg  [255:0] low_entry;
@@ -228,7 +236,7 @@ module thp_select (
   );
 
   always @(posedge clock_entry)
-    if (rst)
+    if (rst || gap_ripple)
       seed <= SEED_RESET;
     else
       seed <= apply(span_0_7, seed);
@@ -245,6 +253,9 @@ module thp_select (
       valid_entry <= 1'b0;
     else
       valid_entry <= valid_ripple;
+
+  always @(posedge clk)
+    gap_entry <= gap_ripple;
 
   // ==========================================================================
   // Lane select
@@ -287,5 +298,6 @@ module thp_select (
   endgenerate
 
   assign sel_valid = valid_entry;
+  assign sel_gap   = gap_entry;
 
 endmodule

@@ -199,6 +199,7 @@ module thp_tributary #(
   // ==========================================================================
 
   wire        late_valid;
+  wire        late_gap;
   wire [63:0] late_level;
 
   thp_input u_input (
@@ -209,6 +210,7 @@ module thp_tributary #(
     .sym_level  (sym_level),
     .in_valid   (in_valid),
     .late_valid (late_valid),
+    .late_gap   (late_gap),
     .late_level (late_level)
   );
 
@@ -270,6 +272,7 @@ module thp_tributary #(
   // ==========================================================================
 
   wire               base_valid;
+  wire               base_gap;
   wire [3*32*23-1:0] base_rows;
 
   thp_base #(
@@ -279,15 +282,18 @@ module thp_tributary #(
     .rst        (core_rst),
     .scan_en    (scan_en),
     .sym_valid  (late_valid),
+    .sym_gap    (late_gap),
     .sym_level  (late_level),
     .wt_h       (wt_h),
     .sum_valid  (sum_valid),
     .sum_rows   (sum_rows),
     .base_valid (base_valid),
+    .base_gap   (base_gap),
     .base_rows  (base_rows)
   );
 
   wire             cand_valid;
+  wire             cand_gap;
   wire [32*18-1:0] cand_offset;
   wire [32*8-1:0]  cand_low;
   wire [71:0]      cand_term;
@@ -299,14 +305,17 @@ module thp_tributary #(
     .wt_valid    (wt_valid),
     .wt_k        (wt_k),
     .base_valid  (base_valid),
+    .base_gap    (base_gap),
     .base_rows   (base_rows),
     .cand_valid  (cand_valid),
+    .cand_gap    (cand_gap),
     .cand_offset (cand_offset),
     .cand_low    (cand_low),
     .cand_term   (cand_term)
   );
 
   wire         sel_valid;
+  wire         sel_gap;
   wire [255:0] sel_sample;
 
   thp_select u_select (
@@ -314,10 +323,12 @@ module thp_tributary #(
     .rst         (core_rst),
     .scan_en     (scan_en),
     .cand_valid  (cand_valid),
+    .cand_gap    (cand_gap),
     .cand_offset (cand_offset),
     .cand_low    (cand_low),
     .cand_term   (cand_term),
     .sel_valid   (sel_valid),
+    .sel_gap     (sel_gap),
     .sel_sample  (sel_sample)
   );
 
@@ -332,6 +343,7 @@ module thp_tributary #(
     .rst           (core_rst),
     .scan_en       (scan_en),
     .sel_valid     (sel_valid),
+    .sel_gap       (sel_gap),
     .sel_sample    (sel_sample),
     .tap_sign      (tap_sign),
     .tap_use       (tap_use),
