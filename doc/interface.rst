@@ -122,10 +122,13 @@ acknowledge while the core is out of reset.
 
 The table gives the outcome wherever an access meets a reset of either
 domain. In every case an accepted request gets at most one ``reg_ack``, and
-no access is carried out twice. A master that held ``reg_req`` high through
-a register reset would make a new request after it, and a cancelled write
-could then be carried out twice, which is why ``reg_req`` must be low during
-the reset.
+no access is carried out twice. A register reset acts once its
+synchronizer has passed it, at the second or third rising edge of
+``reg_clk`` after ``reg_rst_n`` falls. A ``reg_ack`` that falls due before
+then still appears, and that access is complete. A master that held
+``reg_req`` high through a register reset would make a new request after
+it, and a cancelled write could then be carried out twice, which is why
+``reg_req`` must be low during the reset.
 
 ==============================================  ===============================================
 Case                                            Outcome
@@ -135,7 +138,7 @@ Core in reset when the request reaches it       Not carried out until the core l
 Core reset after the access was carried out,    Acknowledged once. A written value is then
 before the acknowledge                          cleared by the reset.
 Request while the register domain is in reset   Not accepted.
-Register reset before the acknowledge           Cancelled: no ``reg_ack``. The access is carried
+Register reset acting before the acknowledge    Cancelled: no ``reg_ack``. The access is carried
                                                 out once or not at all, depending on whether the
                                                 core had taken it; the order is free. The master
                                                 drops ``reg_req`` and may request again once
