@@ -179,3 +179,194 @@ def test_vectors_match_model():
         samples = [((word >> (8 * i)) & 0xFF ^ 0x80) - 0x80 for i in range(LANES)]
         assert len(line) == 80
         assert tributary.block(codes) == samples
+
+
+# ------------------------------------------------------------------------------
+# Gap blocks
+# ------------------------------------------------------------------------------
+
+def test_idle_before_first_block():
+    tributary = model.Tributary()
+    assert tributary.block(None) is None
+    assert tributary.block_count == 0
+    assert tributary.read(model.ADDR_BLOCK_COUNT) == 0
+
+
+def test_gap_block_is_zero_and_counted():
+    blocks = random_blocks(4, seed=8)
+    tributary = model.Tributary()
+    tributary.commit(c1=-60, c2=20)
+    tributary.block(blocks[0])
+    assert tributary.block(None) == [0] * LANES
+    assert tributary.block(None) == [0] * LANES
+    tributary.block(blocks[1])
+    assert tributary.read(model.ADDR_BLOCK_COUNT) == 4
+    assert tributary.block_valid == [True, False, False, True]
+    assert tributary.samples[LANES:3 * LANES] == [0] * (2 * LANES)
+
+
+# The block after a gap sees zero symbols, RS values and seed, so it equals
+# block 0 of a tributary just out of reset.
+def test_dense_feedback_restarts_after_gap():
+    blocks = random_blocks(12, seed=9)
+    tributary = model.Tributary()
+    tributary.commit(c1=-90, c2=30)
+    for codes in blocks[:10]:
+        tributary.block(codes)
+    tributary.block(None)
+    after_gap = tributary.block(blocks[11])
+
+    fresh = model.Tributary()
+    fresh.commit(c1=-90, c2=30)
+    assert after_gap == fresh.block(blocks[11])
+
+    unbroken = model.Tributary()
+    unbroken.commit(c1=-90, c2=30)
+    for codes in blocks[:11]:
+        unbroken.block(codes)
+    assert after_gap != unbroken.block(blocks[11])
+
+
+# An echo lands D symbols after its source, gap blocks counted, and a gap
+# that it lands in stays zero.
+@pytest.mark.parametrize("delay, lane", [(448, 5), (479, 0), (1000, 30)])
+def test_echo_counts_gap_blocks(delay, lane):
+    landing_block, landing_lane = expected_landing(70, lane, delay)
+    gaps = {71, 74, 75, 76, landing_block - 1, landing_block + 1}
+    count = landing_block + 4
+    codes = random_blocks(count, seed=delay)
+    outputs = []
+    for flip in (False, True):
+        tributary = model.Tributary()
+        tributary.commit(refl={0: 8}, delay={0: delay})
+        samples = []
+        for b in range(count):
+            block = None if b in gaps else list(codes[b])
+            if flip and b == 70:
+                block[lane] ^= 2
+            samples.extend(tributary.block(block))
+        outputs.append(samples)
+
+    differ = [n for n, (x, y) in enumerate(zip(*outputs)) if x != y]
+    assert differ[0] == 70 * LANES + lane
+    assert differ[1] == landing_block * LANES + landing_lane
+
+
+def test_echo_into_gap_is_dropped():
+    codes = random_blocks(90, seed=10)
+    outputs = []
+    for flip in (False, True):
+        tributary = model.Tributary()
+        tributary.commit(refl={0: 8}, delay={0: 448})
+        samples = []
+        for b in range(90):
+            block = None if b == 84 else list(codes[b])
+            if flip and b == 70:
+                block[3] ^= 2
+            samples.extend(tributary.block(block))
+        outputs.append(samples)
+    differ = [n for n, (x, y) in enumerate(zip(*outputs)) if x != y]
+    assert differ == [70 * LANES + 3]
+
+
+def test_error_word_of_gap_is_ignored():
+    tributary = model.Tributary(step_lag=4)
+    tributary.control = model.ENABLE_DENSE
+    tributary.block(random_blocks(1, seed=11)[0])
+    tributary.block(None)
+    tributary.error(1, 0xFFFF_FFFF)
+    assert tributary.steps == {}
+    tributary.error(0, 0xFFFF_FFFF)
+    assert list(tributary.steps) == [4]
+
+
+# ------------------------------------------------------------------------------
+# Block count and commits
+# ------------------------------------------------------------------------------
+
+def run_gaps(tributary, until):
+    while tributary.block_count < until:
+        tributary.block(None)
+
+
+def test_count_wraps_and_history_stays_filled():
+    tributary = model.Tributary()
+    tributary.commit(refl={0: 8}, delay={0: 448})
+    tributary.block(random_blocks(1, seed=12)[0])
+    run_gaps(tributary, model.COUNT_MODULO + 5)
+    assert tributary.read(model.ADDR_BLOCK_COUNT) == 5
+    assert tributary.read(model.ADDR_STATUS) & model.STATUS_FILLED
+    assert tributary.block_masks[-1] == [False] * model.TAPS
+
+
+def test_commit_takes_fields_at_its_write():
+    tributary = model.Tributary()
+    tributary.block(random_blocks(1, seed=13)[0])
+    tributary.write(model.ADDR_REFL + 1, 3)
+    tributary.write(model.ADDR_COMMIT, 10_000)
+    tributary.write(model.ADDR_REFL + 1, 7)
+    tributary.write(model.ADDR_COMMIT, 12_000)
+    assert tributary.read(model.ADDR_STATUS) == model.STATUS_REFUSED | model.STATUS_ARMED
+    assert tributary.read(model.ADDR_COMMIT) == 1 << 16 | 10_000
+
+    run_gaps(tributary, 10_000)
+    assert tributary.read(model.ADDR_REFL + 1) == 0
+    tributary.block(None)
+    assert tributary.applied == [10_000]
+    assert tributary.read(model.ADDR_REFL + 1) == 3
+    assert tributary.read(model.ADDR_COMMIT) == 10_000
+
+    # the second write is still marked
+    tributary.write(model.ADDR_COMMIT, 10_003)
+    run_gaps(tributary, 10_004)
+    assert tributary.read(model.ADDR_REFL + 1) == 7
+    assert tributary.read(model.ADDR_STATUS) == model.STATUS_REFUSED | model.STATUS_FILLED
+    tributary.write(model.ADDR_STATUS, model.STATUS_REFUSED)
+    assert tributary.read(model.ADDR_STATUS) == model.STATUS_FILLED
+
+
+def test_commit_horizon():
+    tributary = model.Tributary()
+    tributary.block(random_blocks(1, seed=14)[0])
+
+    # 32,767 ahead of the next block waits and applies on time
+    tributary.write(model.ADDR_C1, 40)
+    tributary.write(model.ADDR_COMMIT, 1 + 32_767)
+    run_gaps(tributary, 1 + 32_768)
+    assert tributary.applied == [32_768]
+    assert tributary.read(model.ADDR_STATUS) & model.STATUS_LATE == 0
+
+    # 40,000 ahead is taken as passed and applies at once
+    next_block = tributary.block_count
+    tributary.write(model.ADDR_C1, -40)
+    tributary.write(model.ADDR_COMMIT, (next_block + 40_000) % model.COUNT_MODULO)
+    tributary.block(None)
+    assert tributary.applied[-1] == next_block
+    assert tributary.read(model.ADDR_C1) == (-40) & 0xFFFF_FFFF
+    assert tributary.read(model.ADDR_STATUS) & model.STATUS_LATE
+
+
+def test_commit_across_the_wrap():
+    tributary = model.Tributary()
+    tributary.block(random_blocks(1, seed=15)[0])
+    run_gaps(tributary, model.COUNT_MODULO - 20)
+    tributary.write(model.ADDR_DELAY + 2, 1000)
+    tributary.write(model.ADDR_COMMIT, 4)
+    run_gaps(tributary, model.COUNT_MODULO + 5)
+    assert tributary.applied == [model.COUNT_MODULO + 4]
+    assert tributary.read(model.ADDR_DELAY + 2) == 1000
+    assert tributary.read(model.ADDR_STATUS) & model.STATUS_LATE == 0
+    assert tributary.block_masks[model.COUNT_MODULO + 4][2]
+    assert not tributary.block_masks[model.COUNT_MODULO + 3][2]
+
+
+def test_step_dropped_for_committed_field_only():
+    tributary = model.Tributary()
+    tributary.block(random_blocks(1, seed=16)[0])
+    tributary.control = model.ENABLE_DENSE
+    tributary.write(model.ADDR_C1, 5)
+    tributary.write(model.ADDR_COMMIT, 3)
+    tributary.steps[3] = [(4, 4, [None] * model.TAPS)]
+    run_gaps(tributary, 4)
+    assert tributary.acc_c1 == 5 << model.FRACTION_BITS
+    assert tributary.acc_c2 == 4

@@ -19,6 +19,27 @@ FRACTION_BITS   = 8
 ENABLE_DENSE    = 1 << 0
 ENABLE_REFL_LSB = 8
 
+COUNT_MODULO   = 1 << 16
+COMMIT_HORIZON = 1 << 15
+
+# Register map
+ID_VALUE         = 0x5448_0001
+ADDR_ID          = 0x0000
+ADDR_CONTROL     = 0x0001
+ADDR_ERR_DELAY   = 0x0002
+ADDR_STATUS      = 0x0003
+ADDR_BLOCK_COUNT = 0x0004
+ADDR_COMMIT      = 0x0005
+ADDR_C1          = 0x0010
+ADDR_C2          = 0x0011
+ADDR_REFL        = 0x0020
+ADDR_DELAY       = 0x0030
+
+STATUS_LATE    = 1 << 0
+STATUS_ARMED   = 1 << 1
+STATUS_FILLED  = 1 << 2
+STATUS_REFUSED = 1 << 3
+
 
 # ------------------------------------------------------------------------------
 # Arithmetic helpers
@@ -27,6 +48,11 @@ ENABLE_REFL_LSB = 8
 def sat(value, bits):
     top = (1 << (bits - 1)) - 1
     return max(-top - 1, min(top, value))
+
+
+def sign_extend(value, bits):
+    field = value & ((1 << bits) - 1)
+    return field - (1 << bits) if field >> (bits - 1) else field
 
 
 def symbol(code):
@@ -62,13 +88,13 @@ def clamp_delay(delay):
 # Tributary
 # ------------------------------------------------------------------------------
 
-# The model runs one block a call and treats blocks, not cycles, as time.
-# Traffic is taken as continuous, so the error word of block b, accepted
-# E cycles after the block left, adds its step for block b + step_lag, where
-# step_lag = LATENCY + E + 2.  Values set through commit() are in use from
-# the next block that is run.  Register access, commit arming by block
-# count, late commits and the error word's valid check are left to the
-# testbench.
+# One call of block() is one core cycle from block 0 on: codes for a block of
+# symbols, None for a gap. Before block 0 a gap is an idle cycle and returns
+# None. The error word of block b, accepted E cycles after the block left,
+# adds its step for block b + step_lag, where step_lag = LATENCY + E + 2.
+# A register write through write() is taken as made between the last block
+# run and the next. Values set through commit() are in use from the next
+# block that is run, outside the register commit.
 
 class Tributary:
 
@@ -79,12 +105,27 @@ class Tributary:
 
     def reset(self):
         self.block_count = 0
+        self.started = False
         self.control = 0
+        self.err_delay = 0
         self.acc_c1 = 0
         self.acc_c2 = 0
         self.acc_refl = [0] * self.taps
         self.delay = [DELAY_MIN] * self.taps
         self.pending = {}
+
+        # shadow fields, marks and the armed commit
+        self.shadow = {"c1": 0, "c2": 0}
+        for t in range(self.taps):
+            self.shadow[("refl", t)] = 0
+            self.shadow[("delay", t)] = DELAY_MIN
+        self.marked = set()
+        self.commit_set = {}
+        self.commit_block = 0
+        self.armed = False
+        self.late = False
+        self.refused = False
+        self.applied = []
 
         # history since reset, indexed by symbol number
         self.symbols = []
@@ -93,6 +134,7 @@ class Tributary:
         self.refl_sums = []
 
         # per block record for the error words
+        self.block_valid = []
         self.block_delays = []
         self.block_masks = []
         self.steps = {}
@@ -112,6 +154,10 @@ class Tributary:
     @property
     def refl(self):
         return [acc >> FRACTION_BITS for acc in self.acc_refl]
+
+    @property
+    def count(self):
+        return self.block_count % COUNT_MODULO
 
     def commit(self, c1=None, c2=None, refl=None, delay=None):
         change = self.pending
@@ -136,6 +182,87 @@ class Tributary:
                 self.delay[field[1]] = value
 
     # --------------------------------------------------------------------------
+    # Registers
+    # --------------------------------------------------------------------------
+
+    def _field(self, address):
+        if address == ADDR_C1:
+            return "c1"
+        if address == ADDR_C2:
+            return "c2"
+        if ADDR_REFL <= address < ADDR_REFL + self.taps:
+            return ("refl", address - ADDR_REFL)
+        if ADDR_DELAY <= address < ADDR_DELAY + self.taps:
+            return ("delay", address - ADDR_DELAY)
+        return None
+
+    def write(self, address, value):
+        value &= 0xFFFF_FFFF
+        field = self._field(address)
+        if address == ADDR_CONTROL:
+            self.control = value & (ENABLE_DENSE | ((1 << self.taps) - 1) << ENABLE_REFL_LSB)
+        elif address == ADDR_ERR_DELAY:
+            self.err_delay = value & 0xF
+        elif address == ADDR_STATUS:
+            if value & STATUS_LATE:
+                self.late = False
+            if value & STATUS_REFUSED:
+                self.refused = False
+        elif address == ADDR_COMMIT:
+            if self.armed:
+                self.refused = True
+            else:
+                self.commit_set = {f: self.shadow[f] for f in self.marked}
+                self.marked = set()
+                self.commit_block = value & 0xFFFF
+                self.armed = True
+        elif field == "c1" or field == "c2":
+            self.shadow[field] = sign_extend(value, COEF_BITS)
+            self.marked.add(field)
+        elif field is not None and field[0] == "refl":
+            self.shadow[field] = sign_extend(value, REFL_BITS)
+            self.marked.add(field)
+        elif field is not None:
+            self.shadow[field] = clamp_delay(value & 0x7FF)
+            self.marked.add(field)
+
+    def read(self, address):
+        field = self._field(address)
+        if address == ADDR_ID:
+            return ID_VALUE
+        if address == ADDR_CONTROL:
+            return self.control
+        if address == ADDR_ERR_DELAY:
+            return self.err_delay
+        if address == ADDR_STATUS:
+            return ((STATUS_LATE if self.late else 0) | (STATUS_ARMED if self.armed else 0) |
+                    (STATUS_FILLED if self.block_count >= FILL_BLOCKS else 0) |
+                    (STATUS_REFUSED if self.refused else 0))
+        if address == ADDR_BLOCK_COUNT:
+            return self.count
+        if address == ADDR_COMMIT:
+            return (1 << 16 if self.armed else 0) | self.commit_block
+        if field == "c1":
+            return self.c1 & 0xFFFF_FFFF
+        if field == "c2":
+            return self.c2 & 0xFFFF_FFFF
+        if field is not None and field[0] == "refl":
+            return self.refl[field[1]] & 0xFFFF_FFFF
+        if field is not None:
+            return self.delay[field[1]]
+        return 0
+
+    def _apply_commit(self, b):
+        if not self.armed or ((b - self.commit_block) % COUNT_MODULO) >= COMMIT_HORIZON:
+            return
+        self._load(self.commit_set)
+        self.commit_set = {}
+        self.armed = False
+        if b % COUNT_MODULO != self.commit_block:
+            self.late = True
+        self.applied.append(b)
+
+    # --------------------------------------------------------------------------
     # Adaptation
     # --------------------------------------------------------------------------
 
@@ -146,6 +273,8 @@ class Tributary:
             raise ValueError(f"error word for block {block} before it was run")
         if block + self.step_lag < self.block_count:
             raise ValueError(f"error word for block {block} after its step was due")
+        if not self.block_valid[block]:
+            return
 
         errors = [-1 if (word >> i) & 1 else 1 for i in ADAPT_LANES]
         base = LANES * block
@@ -176,9 +305,12 @@ class Tributary:
     # One block
     # --------------------------------------------------------------------------
 
-    def block(self, codes):
-        if len(codes) != LANES:
+    def block(self, codes=None):
+        if codes is None and not self.started:
+            return None
+        if codes is not None and len(codes) != LANES:
             raise ValueError("a block has 32 codes")
+        self.started = True
         b = self.block_count
 
         # values in use for block b
@@ -186,8 +318,20 @@ class Tributary:
         self._adapt(b)
         self._load(self.pending)
         self.pending = {}
+        self._apply_commit(b)
         mask = [b < FILL_BLOCKS or self.delay[t] != previous_delay[t]
                 for t in range(self.taps)]
+        self.block_delays.append(list(self.delay))
+        self.block_masks.append(mask)
+        self.block_valid.append(codes is not None)
+        self.block_count += 1
+
+        # a gap leaves zeros in every history
+        if codes is None:
+            for history in (self.refl_sums, self.symbols, self.samples, self.offsets):
+                history.extend([0] * LANES)
+            return [0] * LANES
+
         h = weights(self.c1, self.c2)
         refl = self.refl
         candidate_offsets = {pair: offset_term(h, *pair) for pair in OFFSET_PAIRS}
@@ -221,10 +365,6 @@ class Tributary:
             self.samples.append(sample)
             self.offsets.append(offset)
             k1, k2 = offset, k1
-
-        self.block_delays.append(list(self.delay))
-        self.block_masks.append(mask)
-        self.block_count += 1
         return out
 
 

@@ -17,6 +17,8 @@ package thp_reference_pkg;
   localparam int DELAY_MIN  = 448;
   localparam int DELAY_MAX  = 1984;
   localparam int ID_VALUE   = 32'h5448_0001;
+  localparam int COUNT_MASK = 'hFFFF;
+  localparam int HORIZON    = 32768;
 
   // Accumulators
   localparam int FRACTION   = 8;
@@ -88,15 +90,28 @@ package thp_reference_pkg;
     bit refl_marked  [MAX_TAPS];
     bit delay_marked [MAX_TAPS];
 
+    // fields taken by the armed commit
+    int c1_set;
+    int c2_set;
+    int refl_set     [MAX_TAPS];
+    int delay_set    [MAX_TAPS];
+    bit c1_taken;
+    bit c2_taken;
+    bit refl_taken   [MAX_TAPS];
+    bit delay_taken  [MAX_TAPS];
+
     // commit and settings
     bit armed;
     bit claimed;
     bit late;
+    bit refused;
     int commit_block;
+    int applied;
     int control;
     int err_delay;
 
-    // blocks and history
+    // blocks and history; count runs on through the wrap
+    bit started;
     int count;
     int seed_k1;
     int seed_k2;
@@ -118,6 +133,10 @@ package thp_reference_pkg;
       c2_shadow = 0;
       c1_marked = 0;
       c2_marked = 0;
+      c1_set    = 0;
+      c2_set    = 0;
+      c1_taken  = 0;
+      c2_taken  = 0;
       for (int t = 0; t < MAX_TAPS; t++) begin
         refl_acc[t]     = 0;
         delay[t]        = DELAY_MIN;
@@ -126,14 +145,21 @@ package thp_reference_pkg;
         delay_shadow[t] = DELAY_MIN;
         refl_marked[t]  = 0;
         delay_marked[t] = 0;
+        refl_set[t]     = 0;
+        delay_set[t]    = DELAY_MIN;
+        refl_taken[t]   = 0;
+        delay_taken[t]  = 0;
       end
-      armed        = 0;
-      claimed      = 0;
-      late         = 0;
-      commit_block = 0;
-      control      = 0;
-      err_delay    = 0;
-      count        = 0;
+      armed         = 0;
+      claimed       = 0;
+      late          = 0;
+      refused       = 0;
+      commit_block  = 0;
+      applied       = 0;
+      control       = 0;
+      err_delay     = 0;
+      started       = 0;
+      count         = 0;
       seed_k1      = 0;
       seed_k2      = 0;
       for (int n = 0; n < HISTORY; n++) begin
@@ -190,12 +216,11 @@ package thp_reference_pkg;
       case (address)
         ADDR_CONTROL:   control   = data & (1 | (((1 << taps) - 1) << 8));
         ADDR_ERR_DELAY: err_delay = data & 'hF;
-        ADDR_STATUS:    if ((data & 1) != 0) late = 0;
-        ADDR_COMMIT: begin
-          commit_block = data & 'hFFFF;
-          armed        = 1;
-          claimed      = 0;
+        ADDR_STATUS: begin
+          if ((data & 1) != 0) late = 0;
+          if ((data & 8) != 0) refused = 0;
         end
+        ADDR_COMMIT:    write_commit(data, armed);
         ADDR_C1: begin
           c1_shadow = sign_extend(data, 9);
           c1_marked = 1;
@@ -218,13 +243,42 @@ package thp_reference_pkg;
       endcase
     endfunction
 
+    // A COMMIT that meets an armed commit, up to the edge at which that one
+    // applies, is refused. The testbench passes refuse = 1 where the write
+    // may have reached the core before an apply that the model has already
+    // made.
+    function void write_commit(int data, bit refuse);
+      if (refuse) begin
+        refused = 1;
+        return;
+      end
+      c1_set   = c1_shadow;
+      c2_set   = c2_shadow;
+      c1_taken = c1_marked;
+      c2_taken = c2_marked;
+      for (int t = 0; t < MAX_TAPS; t++) begin
+        refl_set[t]     = refl_shadow[t];
+        delay_set[t]    = delay_shadow[t];
+        refl_taken[t]   = refl_marked[t];
+        delay_taken[t]  = delay_marked[t];
+        refl_marked[t]  = 0;
+        delay_marked[t] = 0;
+      end
+      c1_marked    = 0;
+      c2_marked    = 0;
+      commit_block = data & COUNT_MASK;
+      armed        = 1;
+      claimed      = 0;
+    endfunction
+
     function int read(int address);
       case (address)
         ADDR_ID:          return ID_VALUE;
         ADDR_CONTROL:     return control;
         ADDR_ERR_DELAY:   return err_delay;
-        ADDR_STATUS:      return (int'(count >= FILL) << 2) | (int'(armed) << 1) | int'(late);
-        ADDR_BLOCK_COUNT: return count & 'hFFFF;
+        ADDR_STATUS:      return (int'(refused) << 3) | (int'(count >= FILL) << 2) |
+                                 (int'(armed) << 1) | int'(late);
+        ADDR_BLOCK_COUNT: return count & COUNT_MASK;
         ADDR_COMMIT:      return (int'(armed) << 16) | commit_block;
         ADDR_C1:          return c1_value();
         ADDR_C2:          return c2_value();
@@ -242,14 +296,18 @@ package thp_reference_pkg;
     // Block acceptance and commit
     // ========================================================================
 
-    // Called in the cycle that accepts a block. The commit is claimed here
-    // and applied when the block is processed, so that a block accepted
-    // before the COMMIT write never takes it.
-    function int accept();
+    // Called in the cycle that presents a block. The core is idle until the
+    // first block with symbols, and from then on every cycle is a block, a
+    // gap when it has none. Returns -1 for an idle cycle. The commit is
+    // claimed here and applied when the block is processed, so that a block
+    // presented before the COMMIT write never takes it.
+    function int accept(bit valid);
       int b;
+      if (!valid && !started) return -1;
+      started = 1;
       b = count;
       block_commit[b % RECORDS] = 0;
-      if (armed && !claimed && ((((b & 'hFFFF) - commit_block) & 'hFFFF) < 32768)) begin
+      if (armed && !claimed && ((((b & COUNT_MASK) - commit_block) & COUNT_MASK) < HORIZON)) begin
         block_commit[b % RECORDS] = 1;
         claimed = 1;
       end
@@ -258,28 +316,30 @@ package thp_reference_pkg;
     endfunction
 
     function void apply_commit(int b);
-      if (c1_marked) c1_acc = c1_shadow << FRACTION;
-      if (c2_marked) c2_acc = c2_shadow << FRACTION;
+      if (c1_taken) c1_acc = c1_set << FRACTION;
+      if (c2_taken) c2_acc = c2_set << FRACTION;
       for (int t = 0; t < taps; t++) begin
-        if (refl_marked[t])  refl_acc[t] = refl_shadow[t] << FRACTION;
-        if (delay_marked[t]) delay[t]    = delay_shadow[t];
-        refl_marked[t]  = 0;
-        delay_marked[t] = 0;
+        if (refl_taken[t])  refl_acc[t] = refl_set[t] << FRACTION;
+        if (delay_taken[t]) delay[t]    = delay_set[t];
+        refl_taken[t]  = 0;
+        delay_taken[t] = 0;
       end
-      c1_marked = 0;
-      c2_marked = 0;
-      armed     = 0;
-      claimed   = 0;
-      if ((b & 'hFFFF) != commit_block) late = 1;
+      c1_taken      = 0;
+      c2_taken      = 0;
+      armed         = 0;
+      claimed       = 0;
+      applied++;
+      if ((b & COUNT_MASK) != commit_block) late = 1;
     endfunction
 
     // ========================================================================
     // Function of one block
     // ========================================================================
 
-    // Called at the edge that ends the cycle after acceptance, after the
-    // adaptation steps landing at that edge.
-    function logic [LANES*8-1:0] process_block(int b, logic [2*LANES-1:0] symbols);
+    // Called at the edge that ends the cycle after the block is taken, after
+    // the adaptation steps landing at that edge. A gap writes zero symbols,
+    // RS values, samples and offsets.
+    function logic [LANES*8-1:0] process_block(int b, logic [2*LANES-1:0] symbols, bit gap = 0);
       int c1, c2;
       int weight [WINDOW];
       int refl   [MAX_TAPS];
@@ -308,8 +368,20 @@ package thp_reference_pkg;
         last_delay[t] = delay[t];
       end
 
-      // symbols and reflection sums
       n0 = LANES * b;
+      if (gap) begin
+        for (int i = 0; i < LANES; i++) begin
+          n = n0 + i;
+          a_history[n & (HISTORY - 1)]  = 0;
+          rs_history[n & (HISTORY - 1)] = 0;
+          x_history[n & (HISTORY - 1)]  = 0;
+        end
+        seed_k1 = 0;
+        seed_k2 = 0;
+        return '0;
+      end
+
+      // symbols and reflection sums
       for (int i = 0; i < LANES; i++) begin
         n = n0 + i;
         a_history[n & (HISTORY - 1)] = 2 * int'(symbols[2*i +: 2]) - 3;

@@ -68,10 +68,19 @@ module thp_tributary_tb;
   localparam int REQUESTS       = 4096;
   localparam int VECTOR_BLOCKS  = 256;
   localparam int MIN_TAPS       = 4;
+  localparam int COUNT_SPAN     = 65536;
+  localparam int COMMIT_LEAD    = 40;
+  localparam int FIXED_BLOCK    = 160;
 
-  // Blocks are accepted from the third rising edge counted from the one that
-  // samples core_rst_n high (two synchronizer edges, then the input stage).
-  localparam int ACCEPT_DELAY   = 2;
+  // sym_valid is low at the first four rising edges after core_rst_n rises,
+  // so the first block may be sent at the fifth (+send_edge). Each release
+  // raises the pin at the nominal time or, standing in for a synchronizer
+  // that resolves one edge late, one core cycle later (+late_release, in
+  // percent); the send rule is counted from the nominal time in both cases.
+  // +request_in_reset makes the register master break its reset rule.
+  int    send_edge        = 5;
+  int    late_percent     = 50;
+  bit    request_in_reset = 1'b0;
 
   string test_name   = "workload";
   int    seed        = 1;
@@ -178,7 +187,11 @@ module thp_tributary_tb;
 
   symbol_mode_t symbol_mode     = SYMBOLS_OFF;
   int           gap_percent     = 0;
-  int           stop_before     = NEVER;
+  int           gap_longest     = 1;
+  int           gap_left        = 0;
+  bit           hold_traffic    = 1'b0;
+  bit           gap_at [int];
+  logic [63:0]  pattern_at [int];
   int           background_code = 1;
   logic [31:0]  impulse_lanes [int];
 
@@ -221,15 +234,20 @@ module thp_tributary_tb;
   int           core_reset_length  = CORE_RESET_MIN;
   int           core_reset_countdown = -1;
   int           core_reset_count   = 0;
+  int           pin_rise_cycle     = -1;
+  bit           release_late       = 1'b0;
+  int           releases_nominal   = 0;
+  int           releases_late      = 0;
   real          core_assert_time   = 0.0;
   real          core_release_time  = 1.0e9;
   int           window_end         = OUTPUT_WINDOW + 2;
   bit           window_initial     = 1'b1;
-  logic [255:0] held_sample        = '0;
+  int           last_symbols_cycle = -100;
 
   int           ring_block   [64];
   int           ring_epoch   [64];
   int           ring_cycle   [64];
+  bit           ring_gap     [64];
   logic [63:0]  ring_symbols [64];
   int           shown_block  [64];
   int           shown_cycle  [64];
@@ -248,6 +266,8 @@ module thp_tributary_tb;
   int           epoch_accepted   = 0;
   int           epoch_shown      = 0;
   int           shown_total      = 0;
+  int           gaps_sent        = 0;
+  int           gaps_shown       = 0;
   int           first_shown_cycle = -1;
   int           last_shown_cycle  = -1;
   int           words_used       = 0;
@@ -263,6 +283,7 @@ module thp_tributary_tb;
       ring_block[i]    = -1;
       ring_epoch[i]    = -1;
       ring_cycle[i]    = -100;
+      ring_gap[i]      = 1'b0;
       ring_symbols[i]  = '0;
       shown_block[i]   = -1;
       shown_cycle[i]   = -100;
@@ -326,7 +347,8 @@ module thp_tributary_tb;
     end
     slot = (cycle - 2) & 63;
     if (ring_block[slot] >= 0 && ring_cycle[slot] == cycle - 2 && ring_epoch[slot] == epoch)
-      expected[ring_block[slot] % RECORDS] = model.process_block(ring_block[slot], ring_symbols[slot]);
+      expected[ring_block[slot] % RECORDS] = model.process_block(ring_block[slot], ring_symbols[slot],
+                                                                 ring_gap[slot]);
   endfunction
 
   // --------------------------------------------------------------------------
@@ -337,26 +359,36 @@ module thp_tributary_tb;
     int slot;
     int shown;
     int stale;
+    bit gap;
+    bit stale_gap;
     logic [255:0] want;
     logic [255:0] independent;
     string text;
 
-    shown = -1;
-    stale = -1;
+    shown     = -1;
+    stale     = -1;
+    gap       = 1'b0;
+    stale_gap = 1'b0;
     if (latency >= 0) begin
       slot = (cycle - latency) & 63;
       if (ring_cycle[slot] == cycle - latency && ring_block[slot] >= 0) begin
-        if (ring_epoch[slot] == epoch)     shown = ring_block[slot];
-        if (ring_epoch[slot] == epoch - 1) stale = ring_block[slot];
+        if (ring_epoch[slot] == epoch) begin
+          shown = ring_block[slot];
+          gap   = ring_gap[slot];
+        end
+        if (ring_epoch[slot] == epoch - 1) begin
+          stale     = ring_block[slot];
+          stale_gap = ring_gap[slot];
+        end
       end
     end
 
     // reset window: in-flight blocks may still leave or be dropped
     if (cycle <= window_end) begin
       if (!window_initial) begin
-        check(dac_valid === 1'b0 || (dac_valid === 1'b1 && stale >= 0 &&
-              dac_sample === expected[stale % RECORDS]),
-              "reset", $sformatf("cycle %0d: output in the reset window is neither idle nor an in-flight block", cycle));
+        check((dac_valid === 1'b0 && dac_sample === '0) ||
+              (dac_valid === 1'b1 && stale >= 0 && !stale_gap && dac_sample === expected[stale % RECORDS]),
+              "reset", $sformatf("cycle %0d: output in the reset window is neither zero nor an in-flight block", cycle));
       end
       return -1;
     end
@@ -375,6 +407,15 @@ module thp_tributary_tb;
       end
     end
 
+    // gap blocks leave as zero samples with dac_valid low
+    if (shown >= 0 && gap) begin
+      check(dac_valid === 1'b0 && dac_sample === '0, "gaps",
+            $sformatf("block %0d is a gap: dac_valid %b, dac_sample %0s", shown, dac_valid,
+                      dac_sample === '0 ? "zero" : "not zero"));
+      gaps_shown++;
+      return -1;
+    end
+
     if (shown >= 0) begin
       want = expected[shown % RECORDS];
       if (dac_valid !== 1'b1 || dac_sample !== want) begin
@@ -385,7 +426,6 @@ module thp_tributary_tb;
       end else begin
         check(1'b1, "samples", "");
       end
-      held_sample = want;
       epoch_shown++;
       shown_total++;
       if (first_shown_cycle < 0) first_shown_cycle = cycle;
@@ -406,8 +446,8 @@ module thp_tributary_tb;
         if (dac_sample !== independent) report_samples(shown, independent, dac_sample);
       end
     end else begin
-      check(dac_valid === 1'b0 && dac_sample === held_sample, "samples",
-            $sformatf("cycle %0d: idle output must hold its last sample (dac_valid %b)", cycle, dac_valid));
+      check(dac_valid === 1'b0 && dac_sample === '0, "samples",
+            $sformatf("cycle %0d: with no block, dac_valid %b and dac_sample must be zero", cycle, dac_valid));
     end
     return shown;
   endfunction
@@ -420,11 +460,11 @@ module thp_tributary_tb;
     core_rst_n        = 1'b0;
     core_low          = 1'b1;
     core_reset_left   = core_reset_length;
+    pin_rise_cycle    = -1;
     epoch++;
     model.reset();
     window_end        = cycle + OUTPUT_WINDOW;
     window_initial    = 1'b0;
-    held_sample       = '0;
     accept_from       = NEVER;
     core_assert_time  = $realtime;
     core_reset_count++;
@@ -438,13 +478,24 @@ module thp_tributary_tb;
       assert_core_reset();
     end else if (core_reset_countdown > 0) begin
       core_reset_countdown--;
+    end else if (pin_rise_cycle == cycle) begin
+      core_rst_n        = 1'b1;
+      core_release_time = $realtime;
+      pin_rise_cycle    = -1;
     end else if (core_low) begin
       core_reset_left--;
       if (core_reset_left <= 0) begin
-        core_rst_n        = 1'b1;
-        core_low          = 1'b0;
-        accept_from       = cycle + ACCEPT_DELAY;
-        core_release_time = $realtime;
+        core_low     = 1'b0;
+        accept_from  = cycle + send_edge - 1;
+        release_late = chance(late_percent);
+        if (release_late) begin
+          pin_rise_cycle = cycle + 1;
+          releases_late++;
+        end else begin
+          core_rst_n        = 1'b1;
+          core_release_time = $realtime;
+          releases_nominal++;
+        end
       end
     end
   endfunction
@@ -452,6 +503,19 @@ module thp_tributary_tb;
   // --------------------------------------------------------------------------
   // Inputs of the cycle
   // --------------------------------------------------------------------------
+
+  function automatic bit next_is_gap(int block);
+    if (gap_at.exists(block)) return 1'b1;
+    if (gap_left > 0) begin
+      gap_left--;
+      return 1'b1;
+    end
+    if (chance(gap_percent)) begin
+      gap_left = chance(50) ? 0 : random_range(1, gap_longest) - 1;
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
 
   function automatic void drive_inputs(int shown);
     bit          accepting;
@@ -466,16 +530,16 @@ module thp_tributary_tb;
     int          b;
     bit          quiet;
 
-    accepting = !core_low && cycle >= accept_from;
-    next_block    = model.count;
+    accepting  = !core_low && cycle >= accept_from;
+    next_block = model.count;
 
     // symbols
     valid = 1'b0;
     level = random_word64();
     case (symbol_mode)
-      SYMBOLS_RANDOM: valid = !chance(gap_percent);
+      SYMBOLS_RANDOM: valid = !next_is_gap(next_block);
       SYMBOLS_CONSTANT: begin
-        valid = !chance(gap_percent);
+        valid = !next_is_gap(next_block);
         for (int i = 0; i < LANES; i++) level[2*i +: 2] = 2'(background_code);
         if (impulse_lanes.exists(next_block))
           for (int i = 0; i < LANES; i++)
@@ -489,24 +553,38 @@ module thp_tributary_tb;
       end
       default: valid = 1'b0;
     endcase
-    if (accepting && next_block >= stop_before) valid = 1'b0;
+    if (pattern_at.exists(next_block)) begin
+      valid = 1'b1;
+      level = pattern_at[next_block];
+    end
+    if (hold_traffic) valid = 1'b0;
+
+    // Quiet from the nominal release of core_rst_n up to the send edge.
+    // While the pin is low, sym_valid runs on and must be ignored.
+    if (!core_low && !accepting) valid = 1'b0;
     sym_valid = valid;
     sym_level = level;
 
     slot = cycle & 63;
     ring_cycle[slot] = cycle;
     ring_block[slot] = -1;
-    if (accepting && valid) begin
-      b = model.accept();
+    b = accepting ? model.accept(valid) : -1;
+    if (b >= 0) begin
       ring_block[slot]   = b;
       ring_epoch[slot]   = epoch;
+      ring_gap[slot]     = !valid;
       ring_symbols[slot] = level;
-      if (first_accept_cycle < 0) begin
-        first_accept_cycle = cycle;
-        first_epoch        = epoch;
+      if (valid) begin
+        if (first_accept_cycle < 0) begin
+          first_accept_cycle = cycle;
+          first_epoch        = epoch;
+        end
+        last_symbols_cycle = cycle;
+        accepted_total++;
+        epoch_accepted++;
+      end else begin
+        gaps_sent++;
       end
-      accepted_total++;
-      epoch_accepted++;
     end
 
     // error words
@@ -550,6 +628,7 @@ module thp_tributary_tb;
     err_valid = word;
     err_sign  = signs;
 
+    // a word counts only for a block with symbols, so gaps drop theirs
     word_valid[slot] = 1'b0;
     if (accepting && word) begin
       target = (cycle - delay) & 63;
@@ -595,6 +674,9 @@ module thp_tributary_tb;
     bit in_reset;
     bit after_release;
     bit check_read;
+    int ahead;
+    bit resolve;
+    bit expect_late;
   } request_t;
 
   typedef enum int {PORT_IDLE, PORT_WAIT, PORT_HOLD} port_state_t;
@@ -613,34 +695,45 @@ module thp_tributary_tb;
   int           reg_assert_cycle  = -100;
   int           reg_release_cycle = 0;
   int           reg_reset_count   = 0;
-  int           withdrawn_id      = -1;
+  int           cancelled_id      = -1;
   bit           previous_ack      = 1'b0;
   logic [31:0]  last_rdata        = '0;
   bit           rdata_may_clear   = 1'b1;
   bit           monitor_on        = 1'b0;
   bit           held_errors       = 1'b0;
+  int           raise_applied     = 0;
+  bit           raise_in_core_reset = 1'b0;
+  int           late_acks         = 0;
 
   bit           request_done      [REQUESTS];
-  bit           request_withdrawn [REQUESTS];
+  bit           request_cancelled [REQUESTS];
   int           request_acks      [REQUESTS];
   logic [31:0]  request_rdata     [REQUESTS];
   int           request_count     [REQUESTS];
+  int           request_raise_count [REQUESTS];
+  int           request_data      [REQUESTS];
+  bit           request_met_apply [REQUESTS];
+  bit           request_armed_at_raise [REQUESTS];
+  bit           request_armed_at_ack   [REQUESTS];
   real          request_ack_time  [REQUESTS];
   real          request_raise_time [REQUESTS];
 
   initial begin
     for (int i = 0; i < REQUESTS; i++) begin
       request_done[i]       = 1'b0;
-      request_withdrawn[i]  = 1'b0;
+      request_cancelled[i]  = 1'b0;
       request_acks[i]       = 0;
       request_rdata[i]      = '0;
       request_count[i]      = 0;
+      request_raise_count[i] = 0;
+      request_data[i]       = 0;
+      request_met_apply[i]  = 1'b0;
       request_ack_time[i]   = 0.0;
       request_raise_time[i] = 0.0;
     end
   end
 
-  function automatic void finish_request(bit withdrawn);
+  function automatic void finish_request(bit cancelled);
     int id;
     bit disturbed;
     int taken;
@@ -648,7 +741,7 @@ module thp_tributary_tb;
     id = current.id % REQUESTS;
     disturbed = core_assert_time >= raise_time;
     request_done[id]      = 1'b1;
-    request_withdrawn[id] = withdrawn;
+    request_cancelled[id] = cancelled;
     request_count[id]     = model.count;
     request_ack_time[id]  = $realtime;
     if (held_errors) begin
@@ -657,14 +750,15 @@ module thp_tributary_tb;
       error_quiet = 8;
     end
     window_open = 1'b0;
-    if (withdrawn) return;
+    if (cancelled) return;
 
     request_acks[id]++;
     request_rdata[id] = reg_rdata;
     if (current.write) begin
       check(reg_rdata === 32'h0, "protocol",
             $sformatf("write of 0x%04h acknowledged with reg_rdata 0x%08h", current.address, reg_rdata));
-      if (!disturbed) model.write(current.address, current.data);
+      if (!disturbed && current.address == ADDR_COMMIT) finish_commit(id);
+      else if (!disturbed) model.write(current.address, current.data);
     end else if (current.check_read && !disturbed) begin
       add_window_value(model.read(current.address));
       text = "";
@@ -675,11 +769,34 @@ module thp_tributary_tb;
 
     // access time, only when neither reset has been near the access
     taken = reg_cycle - (raise_cycle + 1);
-    if (!disturbed && !current.in_reset && raise_time > core_release_time + 8.0 * core_period &&
+    if (!disturbed && !current.in_reset && !raise_in_core_reset && raise_time > core_release_time + 8.0 * core_period &&
         raise_cycle > reg_release_cycle + 3 && reg_assert_cycle < raise_cycle) begin
       check(taken <= ACCESS_LIMIT, "protocol",
             $sformatf("access to 0x%04h took %0d reg_clk cycles from acceptance", current.address, taken));
     end
+  endfunction
+
+  // The model takes a COMMIT at its acknowledge, after the core did. The
+  // two agree only while no commit applied during the access and the named
+  // block had not been reached, so the bench insists on both; a test that
+  // writes COMMIT into an apply resolves the outcome itself. A commit meant
+  // to be late runs only over gaps, where its exact block does not show.
+  function automatic void finish_commit(int id);
+    int ahead;
+    request_met_apply[id]    = model.applied != raise_applied;
+    request_armed_at_ack[id] = model.armed;
+    if (current.resolve) return;
+    check(!request_met_apply[id], "bench",
+          $sformatf("COMMIT %0d met an apply during its access", current.data & 'hFFFF));
+    ahead = ((current.data & 'hFFFF) - (model.count & 'hFFFF)) & 'hFFFF;
+    if (current.expect_late) begin
+      check(!model.armed && ahead >= 32768 && hold_traffic && last_symbols_cycle < cycle - 2 * MAX_LATENCY - 24,
+            "bench", $sformatf("COMMIT %0d meant to be late was not written over gaps", current.data & 'hFFFF));
+    end else begin
+      check(model.armed || ahead < 32768, "bench",
+            $sformatf("COMMIT %0d acknowledged %0d blocks after its block", current.data & 'hFFFF, 65536 - ahead));
+    end
+    model.write(ADDR_COMMIT, current.data);
   endfunction
 
   function automatic void assert_reg_reset();
@@ -690,7 +807,7 @@ module thp_tributary_tb;
     rdata_may_clear  = 1'b1;
     reg_reset_count++;
     if (port_state == PORT_WAIT) begin
-      withdrawn_id = current.id % REQUESTS;
+      cancelled_id = current.id % REQUESTS;
       finish_request(1'b1);
       if (current.both_resets && core_reset_countdown < 0 && !core_low) core_reset_countdown = 0;
     end
@@ -702,6 +819,12 @@ module thp_tributary_tb;
 
   function automatic void raise_request();
     current = request_queue.pop_front();
+    if (current.ahead >= 0) current.data = (model.count + current.ahead) & 'hFFFF;
+    request_data[current.id % REQUESTS]           = current.data;
+    request_raise_count[current.id % REQUESTS]    = model.count;
+    request_armed_at_raise[current.id % REQUESTS] = model.armed;
+    raise_applied       = model.applied;
+    raise_in_core_reset = core_rst_n !== 1'b1;
     reg_req   = 1'b1;
     reg_write = current.write;
     reg_addr  = 16'(current.address);
@@ -728,8 +851,14 @@ module thp_tributary_tb;
   function automatic bit may_raise();
     if (request_queue.size() == 0) return 1'b0;
     if (request_queue[0].after_release && reg_release_cycle != reg_cycle) return 1'b0;
-    return !reg_low || request_queue[0].in_reset;
+    return !reg_low || (request_queue[0].in_reset && request_in_reset);
   endfunction
+
+  // The master keeps reg_req low through a register reset.
+  always @(posedge reg_clk) begin
+    request_low_in_reset: assert (reg_rst_n !== 1'b0 || reg_req === 1'b0)
+      else check(1'b0, "protocol", "reg_req high while reg_rst_n is low");
+  end
 
   always @(negedge reg_clk) begin : reg_cycle_step
     reg_cycle++;
@@ -745,9 +874,10 @@ module thp_tributary_tb;
         check(!previous_ack, "protocol", "reg_ack high for more than one cycle");
         check(!reg_low || reg_cycle <= reg_assert_cycle + 2, "protocol", "reg_ack while the register port is in reset");
         if (port_state != PORT_WAIT) begin
-          if (withdrawn_id >= 0 && reg_cycle <= reg_assert_cycle + 2) begin
-            request_acks[withdrawn_id]++;
-            check(request_acks[withdrawn_id] <= 1, "protocol", "second reg_ack for a withdrawn access");
+          if (cancelled_id >= 0 && reg_cycle <= reg_assert_cycle + 2) begin
+            request_acks[cancelled_id]++;
+            late_acks++;
+            check(request_acks[cancelled_id] <= 1, "protocol", "second reg_ack for a cancelled access");
           end else begin
             check(1'b0, "protocol", $sformatf("reg_ack without a request in reg cycle %0d", reg_cycle));
           end
@@ -823,8 +953,11 @@ module thp_tributary_tb;
     request.in_reset         = in_reset;
     request.after_release    = after_release;
     request.check_read       = check_read;
+    request.ahead            = -1;
+    request.resolve          = 1'b0;
+    request.expect_late      = 1'b0;
     request_done[next_id % REQUESTS]      = 1'b0;
-    request_withdrawn[next_id % REQUESTS] = 1'b0;
+    request_cancelled[next_id % REQUESTS] = 1'b0;
     request_acks[next_id % REQUESTS]      = 0;
     request_queue.push_back(request);
     next_id++;
@@ -860,16 +993,40 @@ module thp_tributary_tb;
     check(data === value, group, $sformatf("%s: read 0x%08h, expected 0x%08h", what, data, value));
   endtask
 
-  // Traffic waits at the named block until the COMMIT is acknowledged, so a
-  // slow access never turns into a late commit.
+  // COMMIT for a block, or for the block a lead ahead of the count at the
+  // request. The bench checks that the acknowledge came before the block.
+  function automatic int issue_commit(int block, int ahead = -1, bit resolve = 1'b0, bit expect_late = 1'b0);
+    int id;
+    id = issue(1'b1, ADDR_COMMIT, block);
+    request_queue[$].ahead       = ahead;
+    request_queue[$].resolve     = resolve;
+    request_queue[$].expect_late = expect_late;
+    return id;
+  endfunction
+
   task automatic commit_at(int block);
     int id;
-    if (block >= model.count && block < model.count + 1000) stop_before = block;
-    id = issue(1'b1, ADDR_COMMIT, block);
+    id = issue_commit(block);
     wait_request(id);
-    stop_before = NEVER;
-    check(request_count[id % REQUESTS] <= block, "bench",
-          $sformatf("COMMIT %0d acknowledged after the block was sent", block));
+  endtask
+
+  task automatic commit_ahead(output int block, input int ahead = COMMIT_LEAD);
+    int id;
+    id = issue_commit(0, ahead);
+    wait_request(id);
+    block = request_data[id % REQUESTS];
+  endtask
+
+  // A late commit applies at once, at a block that only the core knows, so
+  // the traffic is held to gaps around it.
+  task automatic commit_late(int block, int ahead = -1);
+    int id;
+    hold_traffic = 1'b1;
+    core_wait(2 * MAX_LATENCY + 30);
+    id = issue_commit(block, ahead, 1'b0, 1'b1);
+    wait_request(id);
+    core_wait(8);
+    hold_traffic = 1'b0;
   endtask
 
   // Shadow writes go back to back; the master keeps reg_req high between them.
@@ -972,6 +1129,7 @@ module thp_tributary_tb;
     int refl   [] = '{4, -3, 2, -2, 1, 3, -1, 2, -1, 1};
     int delays [] = '{448, 1984, 479, 1000, 449, 1983, 480, 1500, 700, 1200};
     int id;
+    int n;
     real figure;
 
     write_fields(-40, 12, refl, delays);
@@ -996,7 +1154,7 @@ module thp_tributary_tb;
         id = issue(1'b1, ADDR_DELAY + t, 448 + 160 * t + (set == 0 ? 2 : 3) + 4 * t + set * 32);
       id = issue(1'b1, ADDR_REFL + taps - 1, set == 0 ? -2 : 3);
       wait_request(id);
-      commit_at(model.count + 50);
+      commit_ahead(n);
       repeat (4) begin
         check_register(ADDR_REFL + taps - 3);
         check_register(ADDR_DELAY + taps - 3);
@@ -1018,12 +1176,18 @@ module thp_tributary_tb;
   // Test: impulses at single delays, then every tap at 448
   // ==========================================================================
 
-  task automatic test_impulse();
+  // Four phases of 100 blocks, one tap each at R = 1/64, with impulses of
+  // code 0 (-3) on a background of code 1 (-1), checked against the pattern
+  // that they must give. With gaps, the impulses are three blocks apart and
+  // gaps fall after them, on the block of one echo and before another, and
+  // for 16 blocks from block 40 of each phase.
+  task automatic impulse_phases(bit with_gaps);
     int tested [4] = '{448, 449, 479, 1984};
     int lanes  [4] = '{0, 31, 1, 17};
+    int spacing;
     int start;
+    int landing;
     int id;
-    int n;
 
     for (int p = 0; p < 4; p++) phase_delay[p] = tested[p];
     phase_first[0] = 70;
@@ -1031,43 +1195,61 @@ module thp_tributary_tb;
     phase_first[2] = 270;
     phase_first[3] = 370;
     phase_first[4] = 470;
+    spacing = with_gaps ? 3 : 1;
 
-    for (int t = 0; t < 4; t++) begin
-      id = issue(1'b1, ADDR_DELAY + t, tested[t]);
-    end
-    wait_request(id);
-    commit_at(0);
-    id = issue(1'b1, ADDR_REFL + 0, 1);
-    wait_request(id);
-    commit_at(phase_first[0]);
-
-    // impulses: code 0 (-3) on a background of code 1 (-1)
-    for (int p = 0; p < 4; p++)
+    for (int p = 0; p < 4; p++) begin
       for (int k = 0; k < 4; k++) begin
-        start = phase_first[p] + 2 + k;
+        start = phase_first[p] + 2 + spacing * k;
         impulse_lanes[start] = 32'h1 << lanes[k];
         impulse_at[LANES * start + lanes[k]] = p;
       end
+      if (with_gaps) begin
+        gap_at[phase_first[p] + 3] = 1'b1;
+        gap_at[phase_first[p] + 6] = 1'b1;
+        gap_at[phase_first[p] + 7] = 1'b1;
+        landing = (LANES * (phase_first[p] + 2 + 2 * spacing) + lanes[2] + tested[p]) / LANES;
+        gap_at[landing] = 1'b1;
+        landing = (LANES * (phase_first[p] + 2 + 3 * spacing) + lanes[3] + tested[p]) / LANES;
+        gap_at[landing - 1] = 1'b1;
+        for (int b = 40; b < 56; b++) gap_at[phase_first[p] + b] = 1'b1;
+      end
+    end
+
+    // The taps are masked up to block 64, so R_0 is in use from block 0.
+    // The fields of each phase are written while the commit of the phase
+    // before is still armed, and are kept for the next COMMIT.
+    for (int t = 0; t < 4; t++) id = issue(1'b1, ADDR_DELAY + t, tested[t]);
+    id = issue(1'b1, ADDR_REFL + 0, 1);
+    wait_request(id);
+    commit_at(0);
     background_code = 1;
     symbol_mode     = SYMBOLS_CONSTANT;
     impulse_check   = 1'b1;
 
     for (int p = 1; p < 4; p++) begin
-      wait_count(phase_first[p - 1] + 1);
       id = issue(1'b1, ADDR_REFL + p - 1, 0);
       id = issue(1'b1, ADDR_REFL + p, 1);
       wait_request(id);
+      wait_count(phase_first[p - 1] + 1);
       commit_at(phase_first[p]);
     end
+    wait_count(phase_first[3] + 42);
+    if (with_gaps) check_register(ADDR_BLOCK_COUNT);
+  endtask
+
+  task automatic test_impulse();
+    int id;
+    int n;
+
+    impulse_phases(1'b0);
 
     // every tap at 448 with random weights (design review finding B2)
-    wait_count(phase_first[3] + 1);
     id = issue(1'b1, ADDR_C1, -50);
     id = issue(1'b1, ADDR_C2, 25);
     for (int t = 0; t < taps; t++) id = issue(1'b1, ADDR_REFL + t, random_range(-16, 15));
     for (int t = 1; t < 4; t++) id = issue(1'b1, ADDR_DELAY + t, 448);
     wait_request(id);
-    phase_first[4] = model.count + 30;
+    phase_first[4] = model.count + 60;
     commit_at(phase_first[4]);
     wait_count(phase_first[4]);
     symbol_mode = SYMBOLS_RANDOM;
@@ -1108,8 +1290,7 @@ module thp_tributary_tb;
     id = issue(1'b1, ADDR_DELAY + 2, 1983);
     id = issue(1'b1, ADDR_DELAY + 3, 448);
     wait_request(id);
-    n = model.count + 50;
-    commit_at(n);
+    commit_ahead(n, 50);
     wait_count(n + 20);
     for (int t = 0; t < 4; t++) check_register(ADDR_DELAY + t);
     id = issue(1'b1, ADDR_DELAY + 0, 448);
@@ -1117,8 +1298,7 @@ module thp_tributary_tb;
     id = issue(1'b1, ADDR_DELAY + 2, 449);
     id = issue(1'b1, ADDR_DELAY + 3, 1984);
     wait_request(id);
-    n = model.count + 50;
-    commit_at(n);
+    commit_ahead(n, 50);
     wait_count(n + 20);
 
     // 479 to 480 together with C1 and R_t (design review finding G1). With
@@ -1127,41 +1307,36 @@ module thp_tributary_tb;
     if (model.delay[tap] != 479) begin
       id = issue(1'b1, ADDR_DELAY + tap, 479);
       wait_request(id);
-      n = model.count + 50;
-      commit_at(n);
+      commit_ahead(n, 50);
       wait_count(n + 20);
     end
     id = issue(1'b1, ADDR_DELAY + tap, 480);
     id = issue(1'b1, ADDR_C1, -60);
     id = issue(1'b1, ADDR_REFL + tap, -7);
     wait_request(id);
-    n = model.count + 50;
-    commit_at(n);
+    commit_ahead(n, 50);
     wait_count(n + 20);
     id = issue(1'b1, ADDR_DELAY + tap, 479);
     id = issue(1'b1, ADDR_C2, -5);
     id = issue(1'b1, ADDR_REFL + tap, 7);
     wait_request(id);
-    n = model.count + 50;
-    commit_at(n);
+    commit_ahead(n, 50);
     wait_count(n + 20);
 
-    // commits in consecutive blocks; traffic waits for each COMMIT
+    // Commits one after the other, each written once the last has applied.
+    // The fields of the next are written while the last is still armed.
     tap = 5 % taps;
     id = issue(1'b1, ADDR_DELAY + tap, 1001);
     id = issue(1'b1, ADDR_C1, -20);
     wait_request(id);
-    n = model.count + 50;
-    commit_at(n);
+    commit_ahead(n);
     for (int k = 1; k <= 3; k++) begin
-      stop_before = n + k;
-      wait_count(n + k);
       id = issue(1'b1, ADDR_DELAY + tap, 1001 - 2 * k);
       id = issue(1'b1, ADDR_REFL + tap, k);
       id = issue(1'b1, ADDR_C1, -20 - 8 * k);
+      wait_count(n + 1);
       wait_request(id);
-      commit_at(n + k);
-      stop_before = NEVER;
+      commit_ahead(n);
     end
     wait_count(n + 40);
 
@@ -1169,8 +1344,7 @@ module thp_tributary_tb;
     id = issue(1'b1, ADDR_DELAY + 0, model.delay[0]);
     id = issue(1'b1, ADDR_DELAY + 2, model.delay[2]);
     wait_request(id);
-    n = model.count + 50;
-    commit_at(n);
+    commit_ahead(n, 50);
     wait_count(n + 20);
 
     // delays outside the range are stored as the nearer end
@@ -1179,16 +1353,14 @@ module thp_tributary_tb;
     id = issue(1'b1, ADDR_DELAY + low_tap, 100);
     id = issue(1'b1, ADDR_DELAY + high_tap, 2040);
     wait_request(id);
-    n = model.count + 30;
-    commit_at(n);
+    commit_ahead(n);
     wait_count(n + 2);
     expect_register(ADDR_DELAY + low_tap, 448, "registers", $sformatf("D_%0d written as 100", low_tap));
     expect_register(ADDR_DELAY + high_tap, 1984, "registers", $sformatf("D_%0d written as 2040", high_tap));
     id = issue(1'b1, ADDR_DELAY + low_tap, 32'hFFFF_F9C4);
     id = issue(1'b1, ADDR_DELAY + high_tap, 0);
     wait_request(id);
-    n = model.count + 30;
-    commit_at(n);
+    commit_ahead(n);
     wait_count(n + 2);
     expect_register(ADDR_DELAY + low_tap, 452, "registers", $sformatf("D_%0d written as 0xFFFFF9C4", low_tap));
     expect_register(ADDR_DELAY + high_tap, 448, "registers", $sformatf("D_%0d written as 0", high_tap));
@@ -1200,8 +1372,7 @@ module thp_tributary_tb;
       for (int t = 0; t < taps; t++)
         id = issue(1'b1, ADDR_DELAY + t, 448 + 32 * ((5 * step + 11 * t) % 48) + (step + 8 * t) % 32);
       wait_request(id);
-      n = model.count + 30;
-      commit_at(n);
+      commit_ahead(n);
     end
 
     // every tap through all 32 coefficient values
@@ -1209,8 +1380,7 @@ module thp_tributary_tb;
       for (int t = 0; t < taps; t++)
         id = issue(1'b1, ADDR_REFL + t, (7 * step + 9 * t) % 32 - 16);
       wait_request(id);
-      n = model.count + 30;
-      commit_at(n);
+      commit_ahead(n);
     end
     wait_count(n + 70);
     drain();
@@ -1287,58 +1457,22 @@ module thp_tributary_tb;
     expect_register(ADDR_COMMIT, 32'h0000_005A, "registers", "COMMIT after the commit");
     expect_register(ADDR_STATUS, 32'h4, "registers", "STATUS after the commit");
 
-    // a second COMMIT replaces N
-    write_register(ADDR_C2, 20);
-    n = model.count;
-    commit_at(n + 150);
-    commit_at(n + 220);
-    expect_register(ADDR_COMMIT, 32'h0001_0000 | (n + 220), "registers", "COMMIT after the replacement");
-    wait_count(n + 152);
-    expect_register(ADDR_C2, 0, "registers", "C2 at the replaced N");
-    wait_count(n + 222);
-    expect_register(ADDR_C2, 20, "registers", "C2 at the new N");
+    // COMMIT while armed is refused and the armed commit keeps its fields
+    commit_refusal();
 
-    // late commit while traffic waits
-    stop_before = model.count;
-    core_wait(40);
+    // late commit, applied at once
     write_register(ADDR_REFL + 0, 3);
     write_register(ADDR_DELAY + 0, 600);
-    n = model.count;
-    write_register(ADDR_COMMIT, n - 5);
-    stop_before = NEVER;
-    wait_count(n + 2);
+    commit_late((model.count - 5) & 'hFFFF);
     expect_register(ADDR_REFL + 0, 3, "registers", "R_0 after a late commit");
     expect_register(ADDR_STATUS, 32'h5, "registers", "STATUS after a late commit");
-    write_register(ADDR_STATUS, 32'hFFFF_FFFE);
-    expect_register(ADDR_STATUS, 32'h5, "registers", "STATUS after writing 0");
+    write_register(ADDR_STATUS, 32'hFFFF_FFF6);
+    expect_register(ADDR_STATUS, 32'h5, "registers", "STATUS after writing 0 to bits 0 and 3");
     write_register(ADDR_STATUS, 32'h0000_0001);
     expect_register(ADDR_STATUS, 32'h4, "registers", "STATUS after clearing late");
 
-    // count compare across the wrap: 40000 ahead is late, 30000 ahead waits
-    stop_before = model.count;
-    core_wait(40);
-    write_register(ADDR_REFL + 1, -4);
-    n = model.count;
-    write_register(ADDR_COMMIT, (n + 40000) & 'hFFFF);
-    stop_before = NEVER;
-    wait_count(n + 2);
-    expect_register(ADDR_REFL + 1, 32'hFFFF_FFFC, "registers", "R_1 after a commit 40000 ahead");
-    expect_register(ADDR_STATUS, 32'h5, "registers", "STATUS after a commit 40000 ahead");
-    write_register(ADDR_STATUS, 1);
-    n = model.count;
-    write_register(ADDR_REFL + 1, 6);
-    commit_at((n + 30000) & 'hFFFF);
-    wait_count(n + 60);
-    expect_register(ADDR_REFL + 1, 32'hFFFF_FFFC, "registers", "R_1 while a commit 30000 ahead waits");
-    expect_register(ADDR_COMMIT, 32'h0001_0000 | ((n + 30000) & 'hFFFF), "registers", "COMMIT 30000 ahead");
-    n = model.count + 60;
-    commit_at(n);
-    wait_count(n + 2);
-    expect_register(ADDR_REFL + 1, 6, "registers", "R_1 after the replacement");
-
     // commit with nothing written
-    n = model.count + 60;
-    commit_at(n);
+    commit_ahead(n, 60);
     wait_count(n + 2);
     expect_register(ADDR_COMMIT, n & 'hFFFF, "registers", "COMMIT with no field written");
 
@@ -1349,8 +1483,7 @@ module thp_tributary_tb;
     wait_count(model.count + 120);
     check_register(ADDR_C1);
     write_register(ADDR_DELAY + 3, 700);
-    n = model.count + 60;
-    commit_at(n);
+    commit_ahead(n, 60);
     wait_count(n + 30);
     check_register(ADDR_C1);
     check_register(ADDR_C2);
@@ -1361,8 +1494,7 @@ module thp_tributary_tb;
     write_register(ADDR_C1, -90);
     wait_count(model.count + 60);
     check_register(ADDR_C1);
-    n = model.count + 60;
-    commit_at(n);
+    commit_ahead(n, 60);
     wait_count(n + 1);
     check_register(ADDR_C1);
 
@@ -1399,12 +1531,11 @@ module thp_tributary_tb;
     check(model.refl_acc[3] == -(2 << FRACTION), "bench",
           $sformatf("R_3 accumulator %0d after a dropped step", model.refl_acc[3]));
     expect_register(ADDR_REFL + 3, 32'hFFFF_FFFE, "registers", "R_3 after a step dropped at the commit");
-    expect_register(ADDR_STATUS, 32'h4, "registers", "STATUS at the end");
+    expect_register(ADDR_STATUS, 32'h4, "registers", "STATUS after the dropped step");
 
     // coefficients at the ends of their ranges, weights saturated
     write_extremes();
-    n = model.count + 60;
-    commit_at(n);
+    commit_ahead(n, 60);
     wait_count(n + 40);
 
     // Every tap sits at 448, where the forced words of tap 0 step all of
@@ -1416,8 +1547,7 @@ module thp_tributary_tb;
         id = issue(1'b1, ADDR_DELAY + t, 448);
       end
       wait_request(id);
-      n = model.count + 40;
-      commit_at(n);
+      commit_ahead(n);
       wait_count(n + 40);
 
       forced_up   = side == 0;
@@ -1447,7 +1577,177 @@ module thp_tributary_tb;
       check_register(ADDR_C2);
     end
     wait_count(model.count + 20);
+
+    commit_edge_sweep();
+    count_wrap();
     drain();
+  endtask
+
+  // R_1 = 3 committed some thousands of blocks ahead, then R_1 = 7 and a
+  // second COMMIT while the first is armed. The second is refused, 3 applies
+  // exactly at the first N, and 7 only through a commit written after it.
+  task automatic commit_refusal();
+    int first;
+    int later;
+    int id;
+
+    write_register(ADDR_REFL + 1, 3);
+    commit_ahead(first, 3000);
+    write_register(ADDR_REFL + 1, 7);
+    id = issue_commit((first + 500) & 'hFFFF);
+    wait_request(id);
+    expect_register(ADDR_STATUS, 32'hE, "commits", "STATUS after a COMMIT while armed");
+    expect_register(ADDR_COMMIT, 32'h0001_0000 | first, "commits", "COMMIT after a refused write");
+    expect_register(ADDR_REFL + 1, 0, "commits", "R_1 while the first commit is armed");
+
+    // gaps for most of the wait, symbols around the block
+    hold_traffic = 1'b1;
+    wait_count(first - 200);
+    hold_traffic = 1'b0;
+    wait_count(first - 40);
+    expect_register(ADDR_REFL + 1, 0, "commits", "R_1 just before the first N");
+    wait_count(first + 2);
+    expect_register(ADDR_REFL + 1, 3, "commits", "R_1 at the first N");
+    expect_register(ADDR_STATUS, 32'hC, "commits", "STATUS after the first commit");
+    commit_ahead(later);
+    wait_count(later + 2);
+    expect_register(ADDR_REFL + 1, 7, "commits", "R_1 after the later commit");
+    write_register(ADDR_STATUS, 32'h8);
+    expect_register(ADDR_STATUS, 32'h4, "commits", "STATUS after clearing refused");
+  endtask
+
+  // A second COMMIT raised from about 15 blocks before to 5 blocks after the
+  // block of the armed one, one core cycle later in each step, so that it
+  // reaches the core before, at and after the edge at which that one applies.
+  // The request is placed by stretching a low phase of reg_clk, first onto a
+  // core edge and then by the step's number of core cycles. Up to
+  // and including that edge it must be refused, after it it must arm. Where
+  // the access spans the apply, STATUS tells which it was, and the model
+  // follows. The outcome may change with the lead only once, give or take
+  // the one cycle of the synchronizer.
+  task automatic commit_edge_sweep();
+    int first;
+    int second;
+    int later;
+    int ahead;
+    int id;
+    int refusals;
+    int arms;
+    int last_armed;
+    int first_refused;
+    bit refused;
+    logic [31:0] status;
+
+    refusals      = 0;
+    arms          = 0;
+    last_armed    = -100;
+    first_refused = 100;
+    for (int trial = 0; trial < 20; trial++) begin
+      write_register(ADDR_REFL + 2, (trial % 2 != 0) ? 6 : -6);
+      commit_ahead(first, 120);
+      write_register(ADDR_REFL + 3, trial - 8);
+      wait_count(first - 24);
+      realign(0);
+      realign(16 * trial + 5);
+      id = issue_commit((first + 300) & 'hFFFF, -1, 1'b1);
+      wait_request(id);
+      second = request_data[id % REQUESTS];
+      ahead  = ((first - request_raise_count[id % REQUESTS] + 32768) & 'hFFFF) - 32768;
+      read_register(ADDR_STATUS, status);
+      refused = status[3];
+      check(!(request_armed_at_ack[id % REQUESTS] && !refused), "commits",
+            $sformatf("COMMIT raised %0d blocks ahead and acknowledged before the apply was not refused", ahead));
+      check(!(!request_armed_at_raise[id % REQUESTS] && refused), "commits",
+            $sformatf("COMMIT raised after the apply, %0d blocks late, was refused", -ahead));
+      model.write_commit(second, refused);
+      $display("INFO COMMIT raised %0d blocks before the armed one applies: %0s", ahead,
+               refused ? "refused" : "armed");
+      if (refused) begin
+        refusals++;
+        if (ahead < first_refused) first_refused = ahead;
+        expect_register(ADDR_COMMIT, first & 'hFFFF, "commits", "COMMIT after a refusal at the apply");
+        commit_ahead(later);
+        wait_count(later + 2);
+      end else begin
+        arms++;
+        if (ahead > last_armed) last_armed = ahead;
+        expect_register(ADDR_COMMIT, 32'h0001_0000 | second, "commits", "COMMIT armed just after the apply");
+        wait_count(model.count + ((second - model.count) & 'hFFFF) + 2);
+      end
+      expect_register(ADDR_REFL + 2, (trial % 2 != 0) ? 6 : 32'hFFFF_FFFA, "commits", "R_2 of the first commit");
+      expect_register(ADDR_REFL + 3, 32'(trial - 8), "commits", "R_3 of the second commit");
+      write_register(ADDR_STATUS, 32'h8);
+      expect_register(ADDR_STATUS, 32'h4, "commits", "STATUS at the end of a sweep step");
+    end
+    $display("INFO COMMIT at the apply edge: %0d refused from %0d blocks ahead, %0d armed up to %0d blocks ahead",
+             refusals, first_refused, arms, last_armed);
+    check(refusals > 0 && arms > 0, "commits", "the sweep did not reach both sides of the apply edge");
+    check(last_armed <= first_refused + 1, "commits",
+          $sformatf("armed at %0d blocks ahead but refused at %0d", last_armed, first_refused));
+  endtask
+
+  // Gaps carry the count from about 20,000 to the wrap at 65,536, with a
+  // commit 32,000 ahead on the way and symbols around each named block.
+  task automatic count_wrap();
+    int refl   [] = '{5, -4, 3, -2};
+    int delays [] = '{448, 479, 1000, 1984};
+    int far;
+    int id;
+    int n;
+
+    write_register(ADDR_CONTROL, 0);
+    error_mode = ERRORS_OFF;
+    write_fields(-50, 18, refl, delays);
+    commit_ahead(n);
+    wait_count(n + 100);
+
+    // 32,000 ahead waits and applies on time
+    write_register(ADDR_C2, -12);
+    id = issue_commit(0, 32000);
+    wait_request(id);
+    far = request_raise_count[id % REQUESTS] + 32000;
+    expect_register(ADDR_COMMIT, 32'h0001_0000 | (far & 'hFFFF), "commits", "COMMIT 32,000 ahead");
+    hold_traffic = 1'b1;
+    wait_count(far - 20000);
+    check_register(ADDR_BLOCK_COUNT);
+    check_register(ADDR_STATUS);
+    wait_count(far - 200);
+    hold_traffic = 1'b0;
+    wait_count(far - 40);
+    expect_register(ADDR_C2, 18, "commits", "C2 before the commit 32,000 ahead");
+    wait_count(far + 2);
+    expect_register(ADDR_C2, 32'hFFFF_FFF4, "commits", "C2 at the commit 32,000 ahead");
+    expect_register(ADDR_STATUS, 32'h4, "commits", "STATUS after the commit 32,000 ahead");
+
+    // named 4 blocks past the wrap and written some 20 blocks before it
+    hold_traffic = 1'b1;
+    wait_count(COUNT_SPAN - 400);
+    hold_traffic = 1'b0;
+    write_register(ADDR_DELAY + 1, 1001);
+    write_register(ADDR_REFL + 1, -6);
+    wait_count(COUNT_SPAN - 48);
+    id = issue_commit(4);
+    wait_request(id);
+    check(request_count[id % REQUESTS] < COUNT_SPAN, "commits",
+          $sformatf("COMMIT 4 acknowledged at block %0d, after the wrap", request_count[id % REQUESTS]));
+    check_register(ADDR_BLOCK_COUNT);
+    check_register(ADDR_BLOCK_COUNT);
+    wait_count(COUNT_SPAN + 6);
+    expect_register(ADDR_DELAY + 1, 1001, "commits", "D_1 after the commit past the wrap");
+    expect_register(ADDR_REFL + 1, 32'hFFFF_FFFA, "commits", "R_1 after the commit past the wrap");
+    expect_register(ADDR_STATUS, 32'h4, "commits", "STATUS after the commit past the wrap");
+    expect_register(ADDR_COMMIT, 4, "commits", "COMMIT after the commit past the wrap");
+    wait_count(COUNT_SPAN + 150);
+    check_register(ADDR_BLOCK_COUNT);
+
+    // more than 32,767 ahead is taken as passed
+    write_register(ADDR_REFL + 0, -7);
+    commit_late(0, 40000);
+    expect_register(ADDR_STATUS, 32'h5, "commits", "STATUS after a commit 40,000 ahead");
+    expect_register(ADDR_REFL + 0, 32'hFFFF_FFF9, "commits", "R_0 after a commit 40,000 ahead");
+    write_register(ADDR_STATUS, 32'h1);
+    wait_count(model.count + 80);
+    $display("INFO count wrapped: %0d blocks, %0d of them gaps", model.count, gaps_sent);
   endtask
 
   task automatic write_extremes();
@@ -1487,15 +1787,39 @@ module thp_tributary_tb;
       id = issue(1'b1, ADDR_DELAY + 0, (step % 2 != 0) ? 449 : 448);
       wait_request(id);
 
-      // The COMMIT is raised close to its block; traffic waits for the
-      // acknowledge so the block is never sent before the write.
-      n = model.count + 24;
-      commit_at(n);
+      // Each commit is named a fixed lead ahead of the count at its request,
+      // so the write meets the core at a new phase in each step.
+      commit_ahead(n);
       wait_count(n + 16);
     end
     expect_register(ADDR_STATUS, 32'h4, "registers", "STATUS after the phase sweep");
     check_register(ADDR_C1);
+
+    // Blocks after a gap, with no reflections, in which lane 24 selects the
+    // pair (+1, +1) at V = 127 while K(+1, +1) is even, so that the lowest
+    // bit of that constant decides the offset of lane 24.
+    offset_parity_blocks(-192, -256, '{64'hEA25_5E71_0B51_1A10, 64'h3E24_5D86_47F7_F4D9, 64'hD188_5D85_8337_EE46});
+    offset_parity_blocks(192, -96, '{64'hC1DB_AFD3_CBEB_B0DD, 64'hB6A5_001F_5B4B_3D5C, 64'hB397_1547_FE09_9288});
+    offset_parity_blocks(224, -96, '{64'h6688_FF12_CB1C_FE66, 64'h8F1A_364A_9A53_4081});
     drain();
+  endtask
+
+  task automatic offset_parity_blocks(int c1, int c2, logic [63:0] patterns []);
+    int id;
+    int n;
+    int b;
+
+    id = issue(1'b1, ADDR_C1, c1);
+    id = issue(1'b1, ADDR_C2, c2);
+    for (int t = 0; t < taps; t++) id = issue(1'b1, ADDR_REFL + t, 0);
+    wait_request(id);
+    commit_ahead(n);
+    foreach (patterns[i]) begin
+      b = n + 4 + 3 * i;
+      gap_at[b - 1] = 1'b1;
+      pattern_at[b] = patterns[i];
+    end
+    wait_count(b + 2);
   endtask
 
   // ==========================================================================
@@ -1538,8 +1862,7 @@ module thp_tributary_tb;
     id = issue(1'b1, ADDR_C2, 0);
     id = issue(1'b1, ADDR_REFL + 0, 0);
     wait_request(id);
-    n = model.count + 50;
-    commit_at(n);
+    commit_ahead(n, 50);
     wait_count(n);
     standard_channel(-128, 0, 0, 448);
     wait_count(n + 500);
@@ -1588,6 +1911,8 @@ module thp_tributary_tb;
     int id;
     int read_id;
     int value;
+    int low;
+    int high;
     int n;
     logic [31:0] data;
 
@@ -1603,8 +1928,7 @@ module thp_tributary_tb;
     core_reset_now();
     configure_traffic();
     write_register(ADDR_CONTROL, every_enable());
-    n = model.count + 50;
-    commit_at(n);
+    commit_ahead(n, 50);
     expect_register(ADDR_ERR_DELAY, 0, "reset", "ERR_DELAY after a core reset");
     wait_count(n + 110);
     check(model.count >= 170 && latency > 0, "reset", "traffic after the core reset");
@@ -1650,10 +1974,42 @@ module thp_tributary_tb;
     read_id = issue(1'b0, ADDR_ID, 0);
     wait_request(read_id);
     configure_traffic();
-    n = model.count + 50;
-    commit_at(n);
+    commit_ahead(n, 50);
     wait_count(n + 100);
     check_register(ADDR_STATUS);
+
+    // Releases on time and one cycle late, with symbols from the first edge
+    // that the rule allows and C1 committed for block 160 from within the
+    // reset. The first block sent must be block 0 in both cases.
+    error_mode = ERRORS_OFF;
+    for (int k = 0; k < 8; k++) begin
+      n = core_reset_count;
+      core_reset_length    = CORE_RESET_MIN;
+      core_reset_countdown = 0;
+      while (core_reset_count == n) @(posedge core_clk);
+      core_wait(4);
+      id = issue(1'b1, ADDR_C1, -20 - 10 * k);
+      id = issue_commit(FIXED_BLOCK);
+      while (core_low) @(posedge core_clk);
+      wait_request(id);
+      wait_count(FIXED_BLOCK - 80);
+      expect_register(ADDR_C1, 0, "reset", "C1 before the commit for block 160");
+      read_id = issue(1'b0, ADDR_BLOCK_COUNT, 0, -1, -1, 1'b0, 1'b0, 1'b0);
+      wait_request(read_id);
+      low  = request_raise_count[read_id % REQUESTS];
+      high = request_count[read_id % REQUESTS];
+      data = request_rdata[read_id % REQUESTS];
+      $display("INFO core reset %0d released %0s: BLOCK_COUNT %0d, reference %0d to %0d", core_reset_count,
+               release_late ? "one cycle late" : "on time", data, low, high);
+      check(data >= low && data <= high, "reset",
+            $sformatf("BLOCK_COUNT %0d after a release %0s, reference %0d to %0d", data,
+                      release_late ? "one cycle late" : "on time", low, high));
+      wait_count(FIXED_BLOCK + 2);
+      expect_register(ADDR_C1, 32'(-20 - 10 * k), "reset", "C1 after the commit for block 160");
+      expect_register(ADDR_STATUS, 32'h4, "reset", "STATUS after the commit for block 160");
+    end
+    $display("INFO %0d core resets released on time, %0d one cycle late", releases_nominal, releases_late);
+    check(releases_nominal > 0 && releases_late > 0, "reset", "core resets did not cover both release times");
 
     // No traffic before the reset and nonzero weights from block 0, so that
     // a symbol history kept through the reset shows in lanes 0 to 8.
@@ -1700,8 +2056,11 @@ module thp_tributary_tb;
         data = request_rdata[read_id % REQUESTS];
         check(request_acks[read_id % REQUESTS] == 1, "reset", $sformatf("reg reset at %0d: read not acknowledged once", j));
         check(request_acks[id % REQUESTS] <= 1, "reset", $sformatf("reg reset at %0d: write acknowledged twice", j));
-        if (!request_withdrawn[id % REQUESTS]) begin
+        if (!request_cancelled[id % REQUESTS]) begin
           check(data == value, "reset", $sformatf("reg reset at %0d after the acknowledge: CONTROL 0x%08h", j, data));
+        end else if (request_acks[id % REQUESTS] == 1) begin
+          check(data == value, "reset",
+                $sformatf("reg reset at %0d, acknowledged before it acted: CONTROL 0x%08h, expected 0x%08h", j, data, value));
         end else begin
           check(data == value || data == previous, "reset",
                 $sformatf("reg reset at %0d: CONTROL 0x%08h, expected 0x%08h or 0x%08h", j, data, previous, value));
@@ -1712,15 +2071,18 @@ module thp_tributary_tb;
       end
     end
 
-    // a request raised while the register port is in reset
+    // A read queued during a register reset is raised in the first cycle
+    // after it. With +request_in_reset it is raised during the reset.
     reg_reset_length = REG_RESET_MIN;
     @(posedge reg_clk);
     reg_reset_at = reg_cycle + 1;
     while (!reg_low) @(posedge reg_clk);
     repeat (3) @(posedge reg_clk);
-    read_id = issue(1'b0, ADDR_ID, 0, -1, -1, 1'b1);
+    read_id = issue(1'b0, ADDR_ID, 0, -1, -1, request_in_reset, !request_in_reset);
     wait_request(read_id);
-    check(request_rdata[read_id % REQUESTS] == ID_VALUE, "reset", "read raised in reset returned a wrong ID");
+    check(request_rdata[read_id % REQUESTS] == ID_VALUE, "reset",
+          $sformatf("ID read in the first cycle after a register reset returned 0x%08h",
+                    request_rdata[read_id % REQUESTS]));
 
     // register reset alone under adapting traffic
     write_register(ADDR_CONTROL, every_enable());
@@ -1738,16 +2100,17 @@ module thp_tributary_tb;
     id      = issue(1'b1, ADDR_CONTROL, 32'h0000_0301, 1, -1, 1'b0, 1'b0, 1'b1, 1'b1);
     read_id = issue(1'b0, ADDR_CONTROL, 0, -1, -1, 1'b0, 1'b1, 1'b0);
     wait_request(read_id);
-    check(request_withdrawn[id % REQUESTS] && request_acks[id % REQUESTS] <= 1, "reset",
+    check(request_cancelled[id % REQUESTS] && request_acks[id % REQUESTS] <= 1, "reset",
           "write under both resets acknowledged more than once");
     check(request_rdata[read_id % REQUESTS] == 0, "reset",
           $sformatf("CONTROL 0x%08h after both resets", request_rdata[read_id % REQUESTS]));
     reg_reset_length = REG_RESET_MIN;
     while (core_low) @(posedge core_clk);
     configure_traffic();
-    commit_at(model.count + 60);
+    commit_ahead(id, 60);
     wait_count(model.count + 150);
     check_register(ADDR_C1);
+    $display("INFO %0d acknowledges in the two cycles after a register reset was asserted", late_acks);
     drain();
   endtask
 
@@ -1758,34 +2121,57 @@ module thp_tributary_tb;
   task automatic test_gaps();
     int refl   [] = '{4, -3, -2, 2};
     int delays [] = '{448, 460, 1984, 1300};
+    int n;
 
+    // echoes of impulses across gaps, against the pattern they must give
+    impulse_phases(1'b1);
+    wait_count(phase_first[4]);
+
+    // nonzero coefficients, adaptation and gaps of one to three blocks
     write_fields(-44, 14, refl, delays);
-    commit_at(0);
+    commit_ahead(n);
     write_register(ADDR_CONTROL, every_enable());
     standard_channel(-40, 12, 4, 460);
     drop_percent = 25;
     junk_percent = 15;
     gap_percent  = 30;
+    gap_longest  = 3;
     symbol_mode  = SYMBOLS_RANDOM;
-    wait_count(160);
+    wait_count(n + 160);
 
-    // longest error delay, then a long gap in the blocks
+    // longest error delay, then a gap longer than the history
     write_register(ADDR_ERR_DELAY, 15);
     wait_count(model.count + 150);
-    stop_before = model.count;
-    core_wait(60);
-    stop_before = NEVER;
+    hold_traffic = 1'b1;
+    check_register(ADDR_BLOCK_COUNT);
+    check_register(ADDR_BLOCK_COUNT);
+    core_wait(20);
+    hold_traffic = 1'b0;
     write_register(ADDR_ERR_DELAY, 9);
     wait_count(model.count + 150);
+
+    // single-cycle gaps, then gaps of up to 20 blocks
+    gap_percent = 40;
+    gap_longest = 1;
+    wait_count(model.count + 150);
+    check_register(ADDR_BLOCK_COUNT);
+    gap_percent = 8;
+    gap_longest = 20;
+    wait_count(model.count + 250);
+    check_register(ADDR_STATUS);
 
     // words in random cycles
     error_mode     = ERRORS_RANDOM;
     random_percent = 60;
     gap_percent    = 50;
+    gap_longest    = 3;
     wait_count(model.count + 100);
     check_register(ADDR_C1);
     check_register(ADDR_REFL + 0);
+    check_register(ADDR_BLOCK_COUNT);
     drain();
+    $display("INFO %0d gap blocks sent, %0d checked at the output", gaps_sent, gaps_shown);
+    check(gaps_shown > 500, "gaps", $sformatf("only %0d gap blocks checked", gaps_shown));
   endtask
 
   // ==========================================================================
@@ -1824,13 +2210,16 @@ module thp_tributary_tb;
     real limit;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("send_edge=%d", send_edge));
+    void'($value$plusargs("late_release=%d", late_percent));
+    request_in_reset = $test$plusargs("request_in_reset");
     random_state = 32'h2545_F491 ^ (seed * 32'h9E37_79B9);
     if (random_state == 0) random_state = 1;
     $display("INFO test %s, seed %0d, reg_clk phase step %0d", test_name, seed, phase_step);
 
     // watchdog, about three times the longest test
     void'($value$plusargs("period_ns=%f", core_period));
-    limit = 60000.0;
+    limit = test_name == "commits" ? 150000.0 : 60000.0;
     fork
       begin
         #(limit);
@@ -1856,7 +2245,7 @@ module thp_tributary_tb;
 
     check(latency > 0 || accepted_total == 0, "latency", "no block left the design");
     check(epoch_shown == epoch_accepted, "samples",
-          $sformatf("%0d blocks accepted since the last reset, %0d left", epoch_accepted, epoch_shown));
+          $sformatf("%0d blocks with symbols sent since the last reset, %0d left", epoch_accepted, epoch_shown));
     check(request_queue.size() == 0 && port_state != PORT_WAIT, "protocol", "register accesses still open at the end");
     summary();
   end
@@ -1869,8 +2258,8 @@ module thp_tributary_tb;
   endfunction
 
   function automatic void summary();
-    $display("INFO %0d blocks, %0d error words, %0d core resets, %0d register resets, %0d accesses",
-             accepted_total, words_used, core_reset_count, reg_reset_count, next_id);
+    $display("INFO %0d blocks, %0d gaps, %0d error words, %0d core resets, %0d register resets, %0d accesses",
+             accepted_total, gaps_sent, words_used, core_reset_count, reg_reset_count, next_id);
     foreach (group_order[i])
       $display("CHECK %s %d checks %d errors", pad(group_order[i]),
                group_checks[group_order[i]], group_errors[group_order[i]]);
