@@ -76,9 +76,9 @@ Tap t contributes the sample D_t symbols earlier, weighted by r_t::
     RS[n] = sat_6((sum over unmasked taps t of R_t * X[n - D_t] + 32) >> 6)
 
 R_t * X is in units of 1/2048, so RS is rounded to the sample unit of 1/32.
-A tap is masked for block b when b < 64 (section 5.1), or when its delay in
-block b differs from its delay in block b - 1 (section 5.4). A masked tap
-contributes zero.
+A tap is masked for block b when fewer than 64 blocks have been taken since
+the core reset (section 5.4), or when its delay in block b differs from its
+delay in block b - 1. A masked tap contributes zero.
 
 3.3 Base value
 --------------
@@ -219,8 +219,8 @@ been written since the last commit write is marked. A write of COMMIT with
 a block count N, made while no commit is armed, copies every marked field
 into the commit's own set of fields, clears the marks and arms the commit.
 The commit applies to the first block taken after the write whose count b
-satisfies (b - N) mod 65,536 < 32,768, so N may lie at most 32,767 blocks
-ahead, and a count further ahead is taken as passed. At the end of the cycle
+satisfies (b - N) mod 65,536 < 32,768, so N may lie at most 32,768 blocks
+ahead of the next block, and a count further ahead is taken as passed. At the end of the cycle
 after the one that takes block b, every field of the set is copied into the
 coefficient in use (an accumulator is loaded with the value and zero
 fraction bits) and the commit is disarmed. If b is not N the commit arrived
