@@ -59,12 +59,13 @@ export CORE_MARGIN       = 2.16
 export PLACED_CELL_AREA ?=
 export SCAN_FLOP_CELL    = SDFHx1_ASAP7_75t_L
 export CELL_GROWTH       = 1.10
-export DIE_WIDTH        ?=
+export DIE_WIDTH        ?= 172.8
 
 # The PLL keep-out is a square at the northeast corner, its side a fifth
 # of the die height.
 export KEEPOUT_FRACTION  = 0.2
 export KEEPOUT_LAYERS    = M1 M2 M3 M4 M5
+export KEEPOUT_HALO      = 0.27
 
 # ==============================================================================
 # Macros

@@ -98,6 +98,13 @@ foreach layer $::env(KEEPOUT_LAYERS) {
     create_obstruction -region $keepout -layer $layer
 }
 
+# pdngen stops an M5 strap's centre line at a blockage, so the strap's end
+# would overhang into the square by half its width. M5 is blocked a little
+# further out. The rails on M1 and M2 end at the cut rows' edge already.
+set halo $::env(KEEPOUT_HALO)
+create_obstruction -layer M5 \
+    -region [list [expr {$keepout_x - $halo}] [expr {$keepout_y - $halo}] $die_width $die_height]
+
 # The rows under the keep-out are cut back to its west edge, so that no tap,
 # rail or cell lands there.
 foreach row [$block getRows] {
