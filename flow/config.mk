@@ -173,10 +173,14 @@ export CTS_MAX_SKEW      = 20
 # worse in that one trial.
 export MACRO_CLOCK_LEVEL = 1
 
-# Setup repair after the tree aims this far (ps) past the ECO period. Hold
-# is repaired to HOLD_MARGIN at the tree and again on global routes, which
+# Setup repair after the tree aims CTS_SETUP_MARGIN (ps) past the base
+# period, not the ECO period. The tree costs the worst paths about 85 ps,
+# and from 106 ps short at 675.7 ps the repair took the ECO target for out
+# of reach after its first steps and stopped 59 ps short (RSZ-9960). Hold is
+# repaired to HOLD_MARGIN at the tree and again on global routes, which
 # leaves room for the extracted wires to differ from the estimate.
-export CTS_SETUP_MARGIN  = 5
+export CTS_REPAIR_PERIOD = 704.2
+export CTS_SETUP_MARGIN  = 10
 export HOLD_MARGIN       = 10
 
 # ==============================================================================
@@ -184,8 +188,10 @@ export HOLD_MARGIN       = 10
 # ==============================================================================
 
 # Repair runs on global routes and again on the extracted detailed routes,
-# where the wires are known and hold keeps a smaller margin (ps).
-export ROUTE_SETUP_MARGIN = 0
+# where the wires are known and hold keeps a smaller margin (ps). Setup aims
+# past the base period for the same reason as at the tree.
+export ROUTE_REPAIR_PERIOD = 704.2
+export ROUTE_SETUP_MARGIN = 10
 export ROUTED_HOLD_MARGIN = 5
 export RCX_RULES          = $(PLATFORM_DIR)/rcx_patterns.rules
 

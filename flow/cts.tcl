@@ -147,6 +147,7 @@ dict for {macro pins} $macro_clock_pins_by_inst {
 # Port delays now count from the registers' mean clock arrival, which the
 # SDC finds once the tree is built.
 estimate_parasitics -placement
+set ::env(CORE_CLK_PERIOD) $::env(CTS_REPAIR_PERIOD)
 set ::clock_tree_built 1
 foreach sdc $::env(SDC_FILES) {
     read_sdc $sdc

@@ -15,7 +15,9 @@ set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 
 # The SDC takes the port budgets from the tree's mean arrival, so it is read
-# again whenever the parasitics change.
+# again whenever the parasitics change. Repair works at its own period.
+set ::env(CORE_CLK_PERIOD) $::env(ROUTE_REPAIR_PERIOD)
+
 proc read_constraints {} {
     set ::clock_tree_built 1
     foreach sdc $::env(SDC_FILES) {
