@@ -125,7 +125,7 @@ $(FLOW)/final/$(DESIGN).odb: $(FLOW)/final/inputs.sha
 # Checks
 # ------------------------------------------------------------------------------
 
-.PHONY: bench equiv xcheck check slvt early signoff picture scan_sim ci versions
+.PHONY: bench equiv xcheck check slvt early picture scan_sim derate feeds ci versions
 
 # The RTL instantiates kit cells (clock gates), whose models are copied
 # under build/ at run time.
@@ -134,9 +134,13 @@ CELL_MODELS := $(FLOW)/cell_models
 $(CELL_MODELS)/files.f: scripts/scan_shift.py
 	python3 scripts/scan_shift.py --cells-only --out $(@D)
 
-# Every run that design.json lists, one after the other.
+# Every run that design.json lists, one after the other. The bench reports
+# a miss by its closing line, not by the simulator's exit status, so both
+# are read.
+BENCH_LOG := $(FLOW)/bench
 bench: $(CELL_MODELS)/files.f
-	$(foreach run,$(BENCH_RUNS),$(call SIMULATE,$(BENCH_TOP),$(call SIMULATE_LIST,$<) $(MACRO_MODELS) $(RTL) $(BENCH),$(subst |, ,$(run))) && ) true
+	@mkdir -p $(BENCH_LOG)
+	$(foreach run,$(BENCH_RUNS),$(call SIMULATE,$(BENCH_TOP),$(call SIMULATE_LIST,$<) $(MACRO_MODELS) $(RTL) $(BENCH),$(subst |, ,$(run))) 2>&1 | tee $(BENCH_LOG)/run.log && grep -q '^BENCH PASS' $(BENCH_LOG)/run.log && ) true
 
 # The synthesized netlist against the RTL, with the synthesis stages as hints.
 equiv: $(FLOW)/synth/$(DESIGN).v
@@ -159,9 +163,6 @@ slvt: $(FLOW)/place/$(DESIGN).def
 early: $(FLOW)/place/$(DESIGN).def
 	$(SIGNOFF_ENV) signoff run $(SIGNOFF) --early $< $(if $(EARLY_OUT),--out $(EARLY_OUT))
 
-signoff:
-	$(SIGNOFF_ENV) signoff run $(SIGNOFF)
-
 picture: $(FLOW)/place/$(DESIGN).def
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
 
@@ -172,8 +173,106 @@ scan_sim: $(FLOW)/place/$(DESIGN).odb
 	    --netlist $(FLOW)/place/scan_chains.v --out $(SCAN_SIM)
 	$(call SIMULATE,scan_shift_tb,$(call SIMULATE_LIST,$(SCAN_SIM)/files.f),) 2>&1 | tee $(SCAN_SIM)/sim.log
 
+# Register file read and write paths at SS on the routed design, at the
+# base period, under sign-off's late derate and the flow's.
+derate: $(FLOW)/route/$(DESIGN).odb
+	env -u CORE_CLK_PERIOD MACRO_LATE_DERATE=$(MACRO_LATE_DERATE) $(LAYOUT) scripts/macro_derate.tcl 2>&1 | tee $(FLOW)/route/macro_derate.log
+
+# The sign-off configuration's feed points, rewritten from the floorplan's
+# M9 straps. The result is committed; the target fails when it differs, so
+# that a change of the grid is seen.
+FEEDS := signoff/thp_tributary.feeds.toml
+feeds: $(FLOW)/floorplan/$(DESIGN).odb
+	{ sed '/^\[power\]/,$$d' $(FEEDS); echo '[power]'; cat $(FLOW)/floorplan/feed_points.toml; } > $(FLOW)/floorplan/feeds.toml
+	@if cmp -s $(FLOW)/floorplan/feeds.toml $(FEEDS); then echo "feeds: unchanged"; else cp $(FLOW)/floorplan/feeds.toml $(FEEDS); echo "feeds: $(FEEDS) rewritten"; false; fi
+
 ci:
 	scripts/ci.sh
 
 versions:
 	@$(SYNTH_VERSION); $(LAYOUT_VERSION); $(SIMULATE_VERSION); $(PROVE_VERSION)
+
+# ------------------------------------------------------------------------------
+# Hand-off views, checks of the final layout and sign-off
+# ------------------------------------------------------------------------------
+
+.PHONY: views scan_sim_final clocks signoff
+
+VIEWS      := $(FLOW)/views
+VIEWS_WORK := $(FLOW)/views_work
+FINAL      := $(FLOW)/final/$(DESIGN)
+
+# The views follow the signed-off constraints, so the SDC is read without
+# the flow's settings.
+VIEW_ENV := $(SIGNOFF_ENV) VIEWS_OUT=$(VIEWS) VIEWS_WORK=$(VIEWS_WORK)
+
+$(FINAL).gds $(FINAL).v: $(FINAL).odb
+
+$(VIEWS)/inputs.sha: $(FINAL).odb $(FINAL).gds flow/views.tcl constraints/func.sdc constraints/shift.sdc flow/config.mk FORCE
+	$(call stamp,$(LIB_VTS) $(RCX_RULES))
+
+$(VIEWS)/$(DESIGN).lef: $(VIEWS)/inputs.sha
+	@mkdir -p $(VIEWS_WORK)
+	$(VIEW_ENV) VIEW_STEP=layout $(LAYOUT) flow/views.tcl 2>&1 | tee $(VIEWS_WORK)/layout.log
+
+$(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_physical.v $(VIEWS)/$(DESIGN)_pins.txt \
+$(VIEWS)/$(DESIGN)_ss.spef $(VIEWS)/$(DESIGN)_ff.spef: $(VIEWS)/$(DESIGN).lef
+
+# Each mode's SDC and each corner's timing model in a session of its own.
+$(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc: $(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN).lef
+	$(VIEW_ENV) VIEW_STEP=sdc VIEW_MODE=$* $(LAYOUT) flow/views.tcl 2>&1 | tee $(VIEWS_WORK)/sdc_$*.log
+
+$(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib: $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN).lef
+	$(VIEW_ENV) VIEW_STEP=model VIEW_CORNER=$* $(LAYOUT) flow/views.tcl 2>&1 | tee $(VIEWS_WORK)/model_$*.log
+
+VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v _physical.v _pins.txt \
+    _ss.spef _ff.spef _func.sdc _shift.sdc _ss.lib _ff.lib)
+
+# The abstract and the models are read back in a fresh session.
+views: $(VIEW_FILES) scripts/check_views.tcl
+	$(VIEW_ENV) $(LAYOUT) scripts/check_views.tcl 2>&1 | tee $(VIEWS_WORK)/check.log
+
+# Shift through every chain of the final netlist, in the order traced on the
+# final database.
+SCAN_SIM_FINAL := $(FLOW)/scan_sim_final
+
+$(FLOW)/final/scan_chains.tsv: $(FINAL).odb flow/scan_trace.tcl
+	SCAN_CHAINS=$@ $(LAYOUT) flow/scan_trace.tcl 2>&1 | tee $(@D)/scan_trace.log
+
+scan_sim_final: $(FLOW)/final/scan_chains.tsv $(FINAL).v
+	python3 scripts/scan_shift.py --chains $< --netlist $(FINAL).v --out $(SCAN_SIM_FINAL)
+	$(call SIMULATE,scan_shift_tb,$(call SIMULATE_LIST,$(SCAN_SIM_FINAL)/files.f),) 2>&1 | tee $(SCAN_SIM_FINAL)/sim.log
+	grep -q 'scan shift: every chain passed' $(SCAN_SIM_FINAL)/sim.log
+
+# Insertion and port-register spread on the final database, with the flow's
+# settings as in the stage reports.
+clocks: $(FINAL).odb $(VIEWS)/$(DESIGN)_ss.spef $(VIEWS)/$(DESIGN)_ff.spef
+	$(LAYOUT_ENV) VIEWS_OUT=$(VIEWS) $(LAYOUT) flow/clocks.tcl 2>&1 | tee $(FLOW)/final/clocks.log
+
+# From a clean checkout to GDS and views, then the whole sign-off run and the
+# project's own checks. Every step runs even after one fails, and the summary
+# gives each result. Four jobs took 26 GB at the peak of the first whole run,
+# so only one whole run fits the machine at a time.
+SIGNOFF_OUT     := build/signoff_whole
+SIGNOFF_JOBS    := 4
+SIGNOFF_SUMMARY := $(SIGNOFF_OUT).summary
+SIGNOFF_RUN      = $(SIGNOFF_ENV) signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
+
+# $(call signoff_step,NAME,COMMAND)
+define signoff_step
+	@if $(2); then echo "PASS  $(1)" >> $(SIGNOFF_SUMMARY); else echo "FAIL  $(1)" >> $(SIGNOFF_SUMMARY); fi
+
+endef
+
+signoff: final views
+	@rm -f $(SIGNOFF_SUMMARY)
+	$(call signoff_step,sign-off run,$(SIGNOFF_RUN) 2>&1 | tee $(SIGNOFF_OUT).log)
+	@verdict=$$(grep -h '^SIGNOFF ' $(SIGNOFF_OUT).log | tail -n 1); echo "      $${verdict:-no verdict}" >> $(SIGNOFF_SUMMARY)
+	$(call signoff_step,floorplan check,$(MAKE) --no-print-directory check)
+	$(call signoff_step,SLVT share,$(MAKE) --no-print-directory slvt)
+	$(call signoff_step,four-state reset check,$(MAKE) --no-print-directory xcheck)
+	$(call signoff_step,scan shift on the final netlist,$(MAKE) --no-print-directory scan_sim_final)
+	$(call signoff_step,clock report,$(MAKE) --no-print-directory clocks)
+	$(call signoff_step,register file derates,$(MAKE) --no-print-directory derate)
+	@echo; cat $(SIGNOFF_SUMMARY)
+	@! grep -q '^FAIL' $(SIGNOFF_SUMMARY)
