@@ -22,6 +22,10 @@ SYNTH_VERSION = gatesyn --version
 LAYOUT         = laypnr -no_init -no_splash -threads $(THREADS) -exit
 LAYOUT_VERSION = laypnr -version
 
+# Stage scripts source these in place of their plain OpenROAD calls.
+export GLOBAL_PLACE_TCL = tools/hooks/global_place.tcl
+export CTS_TREE_TCL     = tools/hooks/cts_tree.tcl
+
 # ------------------------------------------------------------------------------
 # Simulation
 # ------------------------------------------------------------------------------
@@ -40,3 +44,9 @@ SIMULATE_VERSION = poppy --version
 # holds the job's inputs one level down.
 PROVE         = cd $(realpath $(1)) && eqcheck --config $(2)
 PROVE_VERSION = eqcheck --version
+
+# $(call PREPARE_PROOF,NETLIST,FOLDER,REMOVED,HELD) writes the reference, a
+# copy of a layout netlist without the REMOVED outputs, and the job, which
+# holds the HELD inputs (NAME=VALUE), into FOLDER.
+PREPARE_PROOF = EQUIV_NETLIST=$(1) EQUIV_OUT=$(2) EQUIV_REMOVED="$(3)" EQUIV_HELD="$(4)" \
+    THREADS=$(THREADS) gatesyn tools/equiv_netlist.tcl
