@@ -145,6 +145,10 @@ export DENSITY_MARGIN    = 0.03
 export PLACE_SEED        = 1
 export MAX_DISPLACEMENT  = 40
 
+# Every switching input gets this buffer beside its pin, the cell that the
+# SDC takes as the driver outside.
+export PORT_BUFFER       = BUFx2_ASAP7_75t_L
+
 # Setup repair at placement aims at the ECO period with a small margin for
 # the clock tree; the pass limit bounds its run time on a large netlist.
 export SETUP_MARGIN      = 10

@@ -38,8 +38,11 @@ puts "register files: [llength $macro_clock_pins] clock pins taken off the tree"
 # ==============================================================================
 
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-    -max_skew $::env(CTS_MAX_SKEW)
+if {[info exists ::env(CTS_TREE_TCL)] && $::env(CTS_TREE_TCL) ne ""} {
+    source $::env(CTS_TREE_TCL)
+} else {
+    clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS)
+}
 
 # ==============================================================================
 # Register file clocks on the register tree
@@ -240,9 +243,9 @@ foreach period $::env(REPORT_PERIODS) {
     report_worst_slack -min
     report_tns -min
     set report $out_dir/timing_$period.rpt
-    report_checks -path_delay max -corner ss -group_path_count 10 \
+    report_checks -path_delay max -scenes ss -group_path_count 10 \
         -fields {slew cap fanout} > $report
-    report_checks -path_delay min -corner ff -group_path_count 10 >> $report
+    report_checks -path_delay min -scenes ff -group_path_count 10 >> $report
 }
 
 source scripts/clock_report.tcl

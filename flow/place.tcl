@@ -45,8 +45,11 @@ puts [format "cells %.0f um2 in %.0f um2 of rows, target density %.3f" \
 # Global placement
 # ==============================================================================
 
-global_placement -timing_driven -routability_driven -density $density \
-    -random_seed $::env(PLACE_SEED)
+if {[info exists ::env(GLOBAL_PLACE_TCL)] && $::env(GLOBAL_PLACE_TCL) ne ""} {
+    source $::env(GLOBAL_PLACE_TCL)
+} else {
+    global_placement -timing_driven -routability_driven -density $density
+}
 
 write_db  $out_dir/${name}_global.odb
 write_def $out_dir/${name}_global.def
@@ -58,6 +61,30 @@ write_def $out_dir/${name}_global.def
 if {[file exists $::env(SCAN_STITCH_TCL)]} {
     source $::env(SCAN_STITCH_TCL)
 }
+
+# ==============================================================================
+# Input buffers
+# ==============================================================================
+
+# Inputs are buffered once the chains are stitched, so that the scan inputs
+# have their loads. buffer_ports passes over the clocks and the inputs held
+# by case analysis (scan_en), and insert_buffer takes the held ones. It
+# crashes without -buffer_name and -net_name, so both are always given.
+buffer_ports -inputs -buffer_cell $::env(PORT_BUFFER)
+
+set held_inputs {}
+foreach port [all_inputs -no_clocks] {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    if {$net eq "NULL" || ![llength [$net getITerms]]} continue
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 &&
+        [[[[lindex $loads 0] getInst] getMaster] getName] eq $::env(PORT_BUFFER)} continue
+    set label [regsub -all {[^A-Za-z0-9_]} [get_full_name $port] _]
+    insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER) \
+        -buffer_name ${label}_port_buffer -net_name ${label}_buffered
+    lappend held_inputs [get_full_name $port]
+}
+puts "input buffers: insert_buffer on [llength $held_inputs] inputs ([join $held_inputs { }])"
 
 # ==============================================================================
 # Detailed placement and repair
@@ -105,9 +132,9 @@ foreach period $::env(REPORT_PERIODS) {
     report_tns -max
     report_worst_slack -min
     set report $out_dir/timing_$period.rpt
-    report_checks -path_delay max -corner ss -group_path_count 10 \
+    report_checks -path_delay max -scenes ss -group_path_count 10 \
         -fields {slew cap fanout} > $report
-    report_checks -path_delay min -corner ff -group_path_count 5 >> $report
+    report_checks -path_delay min -scenes ff -group_path_count 5 >> $report
 }
 
 # ==============================================================================
@@ -174,7 +201,7 @@ foreach inst [$block getInsts] {
         set_pdnsim_inst_power -inst [$inst getName] -power $::env(MACRO_POWER_W)
     }
 }
-report_power -corner ss > $out_dir/power.rpt
+report_power -scene ss > $out_dir/power.rpt
 foreach net {VDD VSS} {
     tee -file $out_dir/ir_$net.rpt [list analyze_power_grid -net $net -corner ss \
         -vsrc $::env(FLOW_OUT)/floorplan/feed_$net.csv]
