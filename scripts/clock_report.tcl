@@ -6,20 +6,27 @@
 # Sourced into a stage session with the clocks propagated and out_dir set.
 # Writes clocks.rpt there.
 
-# Latency of every rising-edge flip-flop's clock pin, midway between the
-# early and the late arrival, as a dict of pin name and ps.
+# Latency of a clock pin at the rising edge, midway between the early and
+# the late arrival, in ps; empty where the clock does not reach it.
+proc pin_latency {pin clock scene} {
+    tee -quiet -variable text [list report_arrival -scene $scene -digits 3 $pin]
+    set head "($clock ^) r "
+    set at [string first $head $text]
+    if {$at < 0} { return "" }
+    if {[scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        return ""
+    }
+    expr {($early + $late) / 2}
+}
+
+# Latencies of the rising-edge flip-flops as a dict of pin name and ps.
 proc register_latencies {clock scene} {
     set latencies [dict create]
-    set head "($clock ^) r "
     foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
         set cell [get_property [get_cells -of_objects $pin] ref_name]
         if {[string match ICG* $cell] || $cell eq $::env(MACRO_CELL)} continue
-        tee -quiet -variable text [list report_arrival -scene $scene -digits 3 $pin]
-        set at [string first $head $text]
-        if {$at < 0} continue
-        if {[scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
-            dict set latencies [get_full_name $pin] [expr {($early + $late) / 2}]
-        }
+        set latency [pin_latency $pin $clock $scene]
+        if {$latency ne ""} { dict set latencies [get_full_name $pin] $latency }
     }
     return $latencies
 }
@@ -100,9 +107,8 @@ set macro_pins [get_pins -of_objects [get_cells -filter "ref_name == $::env(MACR
 foreach scene {ss ff} {
     set average [dict get $means core_clk $scene]
     foreach pin $macro_pins {
-        tee -quiet -variable text [list report_arrival -scene $scene -digits 3 $pin]
-        if {[scan [string range $text [expr {[string first "(core_clk ^) r " $text] + 15}] end] %f:%f early late] != 2} continue
-        set latency [expr {($early + $late) / 2}]
+        set latency [pin_latency $pin core_clk $scene]
+        if {$latency eq ""} continue
         puts $channel [format "%-48s %-6s %9.1f %9.1f" [get_full_name $pin] $scene $latency \
             [expr {$latency - $average}]]
     }

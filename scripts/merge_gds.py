@@ -10,9 +10,9 @@ import sys
 
 import klayout.db as db
 
-# Signal via layers of the platform's layer map
-VIA_LAYERS = {"V1": (21, 0), "V2": (25, 0), "V3": (35, 0), "V4": (45, 0),
-              "V5": (55, 0), "V6": (65, 0)}
+# Words that follow a point in DEF routing and are no via names
+ROUTING_WORDS = {"NEW", "MASK", "RECT", "VIRTUAL", "SHAPE", "STYLE", "ROUTED",
+                 "FIXED", "COVER", "NOSHIELD", "USE", "WEIGHT", "SOURCE", "PROPERTY"}
 
 
 def parse_arguments():
@@ -26,19 +26,23 @@ def parse_arguments():
     return parser.parse_args()
 
 
-def placed_masters(def_file):
-    """Names of the cells that the DEF's components use."""
+def read_def_names(def_file):
+    """Cells that the DEF's components use, and vias that its wires use."""
     masters = set()
-    inside = False
+    vias = set()
+    section = None
+    after_point = re.compile(r"\)\s+([A-Za-z_][\w\[\]]*)")
     with open(def_file) as stream:
         for line in stream:
-            if line.startswith("COMPONENTS"):
-                inside = True
-            elif line.startswith("END COMPONENTS"):
-                break
-            elif inside and line.lstrip().startswith("- "):
+            if line.startswith("END "):
+                section = None
+            elif line.startswith(("COMPONENTS", "NETS", "SPECIALNETS")):
+                section = line.split()[0]
+            elif section == "COMPONENTS" and line.lstrip().startswith("- "):
                 masters.add(line.split()[2])
-    return masters
+            elif section in ("NETS", "SPECIALNETS"):
+                vias.update(after_point.findall(line))
+    return masters, vias - ROUTING_WORDS
 
 
 def main():
@@ -56,7 +60,7 @@ def main():
     layout = db.Layout()
     layout.read(arguments.def_file, options)
     top = layout.top_cell()
-    used = placed_masters(arguments.def_file)
+    used, vias = read_def_names(arguments.def_file)
 
     # The kit's layouts take the place of the LEF abstracts of the same name.
     drawn = set()
@@ -80,13 +84,12 @@ def main():
         if cell.cell_index() != top.cell_index():
             cell.prune_cell()
 
-    # Signal vias come from the technology LEF and the DEF's own list.
-    # Without them the GDS would still stream, but open.
-    for via, (number, datatype) in VIA_LAYERS.items():
-        index = layout.find_layer(db.LayerInfo(number, datatype))
-        if index is None or top.begin_shapes_rec(index).at_end():
-            print(f"merge_gds: no {via} shapes in the routed design", file=sys.stderr)
-            return 1
+    # Vias take their layers from the technology LEF. Without it the DEF
+    # still streams, with warnings only, but the wires lose their vias.
+    lost = sorted(name for name in vias if layout.cell(f"VIA_{name}") is None)
+    if lost:
+        print(f"merge_gds: {len(lost)} vias of the DEF did not stream: {' '.join(lost[:10])}", file=sys.stderr)
+        return 1
 
     save_options = db.SaveLayoutOptions()
     save_options.gds2_write_timestamps = False
