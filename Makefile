@@ -15,6 +15,7 @@ include flow/config.mk
 DESIGN  := thp_tributary
 FLOW    := $(FLOW_OUT)
 SIGNOFF := signoff/thp_tributary.toml
+PENDING := signoff/pending
 
 # ------------------------------------------------------------------------------
 # Design files
@@ -42,6 +43,15 @@ LAYOUT_ENV    := CORE_CLK_PERIOD=$(ECO_PERIOD) MACRO_LATE_DERATE=$(MACRO_LATE_DE
 # Sign-off reads the SDC as committed, without the flow's settings.
 SIGNOFF_ENV := env -u CORE_CLK_PERIOD -u MACRO_LATE_DERATE
 
+# The gate on the routed database times the base period, with the register
+# file at the flow's derate.
+GATE_ENV := env -u CORE_CLK_PERIOD MACRO_LATE_DERATE=$(MACRO_LATE_DERATE)
+
+# Scan is held off in the proof of a layout netlist, and its outputs are
+# taken off both sides.
+SCAN_HELD    := scan_en=0
+SCAN_OUTPUTS := scan_out
+
 # ------------------------------------------------------------------------------
 # Stamps
 # ------------------------------------------------------------------------------
@@ -56,6 +66,8 @@ define stamp
 endef
 
 FORCE:
+
+comma := ,
 
 LAYOUT_COMMON := flow/setup.tcl flow/config.mk constraints/func.sdc
 
@@ -95,7 +107,7 @@ $(FLOW)/scan/inputs.sha: $(FLOW)/floorplan/$(DESIGN).odb flow/scan_insert.tcl $(
 $(FLOW)/scan/$(DESIGN).odb: $(FLOW)/scan/inputs.sha
 	$(LAYOUT_ENV) $(LAYOUT) flow/scan_insert.tcl 2>&1 | tee $(@D)/scan.log
 
-$(FLOW)/place/inputs.sha: $(FLOW)/scan/$(DESIGN).odb flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_COMMON) FORCE
+$(FLOW)/place/inputs.sha: $(FLOW)/scan/$(DESIGN).odb flow/place.tcl flow/scan_stitch.tcl $(GLOBAL_PLACE_TCL) $(LAYOUT_COMMON) FORCE
 	$(call stamp,$(FLOW_SETTINGS))
 
 $(FLOW)/place/$(DESIGN).odb: $(FLOW)/place/inputs.sha
@@ -103,7 +115,7 @@ $(FLOW)/place/$(DESIGN).odb: $(FLOW)/place/inputs.sha
 
 $(FLOW)/place/$(DESIGN).def: $(FLOW)/place/$(DESIGN).odb
 
-$(FLOW)/cts/inputs.sha: $(FLOW)/place/$(DESIGN).odb flow/cts.tcl $(LAYOUT_COMMON) FORCE
+$(FLOW)/cts/inputs.sha: $(FLOW)/place/$(DESIGN).odb flow/cts.tcl $(CTS_TREE_TCL) $(LAYOUT_COMMON) FORCE
 	$(call stamp,$(FLOW_SETTINGS))
 
 $(FLOW)/cts/$(DESIGN).odb: $(FLOW)/cts/inputs.sha
@@ -115,6 +127,8 @@ $(FLOW)/route/inputs.sha: $(FLOW)/cts/$(DESIGN).odb flow/route.tcl $(LAYOUT_COMM
 $(FLOW)/route/$(DESIGN).odb: $(FLOW)/route/inputs.sha
 	$(LAYOUT_ENV) $(LAYOUT) flow/route.tcl 2>&1 | tee $(@D)/route.log
 
+$(FLOW)/route/$(DESIGN).v: $(FLOW)/route/$(DESIGN).odb
+
 $(FLOW)/final/inputs.sha: $(FLOW)/route/$(DESIGN).odb flow/final.tcl $(LAYOUT_COMMON) FORCE
 	$(call stamp,$(FLOW_SETTINGS))
 
@@ -125,7 +139,7 @@ $(FLOW)/final/$(DESIGN).odb: $(FLOW)/final/inputs.sha
 # Checks
 # ------------------------------------------------------------------------------
 
-.PHONY: bench equiv xcheck check slvt early picture scan_sim derate feeds ci versions
+.PHONY: bench equiv equiv_routed gate xcheck check slvt early picture scan_sim derate feeds ci versions
 
 # The RTL instantiates kit cells (clock gates), whose models are copied
 # under build/ at run time.
@@ -145,6 +159,28 @@ bench: $(CELL_MODELS)/files.f
 # The synthesized netlist against the RTL, with the synthesis stages as hints.
 equiv: $(FLOW)/synth/$(DESIGN).v
 	$(call PROVE,$(FLOW),synth/equiv.yaml) 2>&1 | tee $(abspath $(FLOW))/synth/equiv.log
+
+# The routed netlist against the RTL, with the synthesis stages as hints.
+EQUIV_ROUTED := $(FLOW)/equiv_routed
+equiv_routed: $(FLOW)/route/$(DESIGN).v
+	@mkdir -p $(EQUIV_ROUTED)
+	$(call PREPARE_PROOF,$<,$(EQUIV_ROUTED),$(SCAN_OUTPUTS),$(SCAN_HELD)) 2>&1 | tee $(EQUIV_ROUTED)/prepare.log
+	$(call PROVE,$(FLOW),$(notdir $(EQUIV_ROUTED))/equiv.yaml) 2>&1 | tee $(abspath $(EQUIV_ROUTED))/equiv.log
+
+# Figures of the routed database in every mode of the sign-off
+# configuration, the layout figures with the first, judged against the
+# open items.
+GATE       := $(FLOW)/route/gate
+GATE_MODES  = $(shell python3 scripts/route_gate.py --config $(SIGNOFF) --list-modes)
+gate: $(FLOW)/route/$(DESIGN).odb
+	@mkdir -p $(GATE)
+	@rm -f $(GATE)/*.tsv
+	$(foreach entry,$(GATE_MODES),$(GATE_ENV) GATE_MODE=$(firstword $(subst :, ,$(entry))) \
+	    GATE_SDC="$(subst $(comma), ,$(lastword $(subst :, ,$(entry))))" \
+	    GATE_LAYOUT=$(if $(filter $(entry),$(firstword $(GATE_MODES))),1,0) \
+	    GATE_REPORT=$(GATE)/$(firstword $(subst :, ,$(entry))).tsv \
+	    $(LAYOUT) scripts/route_gate.tcl 2>&1 | tee $(GATE)/$(firstword $(subst :, ,$(entry))).log && ) true
+	python3 scripts/route_gate.py --config $(SIGNOFF) --figures $(GATE) --pending $(PENDING)
 
 # No control or data output unknown after each reset, from an all-unknown
 # start in four states; the simulator's exit status is read as well as the

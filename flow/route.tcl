@@ -125,6 +125,16 @@ puts "router violations after repair: [route_in_detail $out_dir/drc.rpt]"
 write_db  $out_dir/$name.odb
 write_def $out_dir/$name.def
 
+# The netlist leaves out the cells that have no timing view (taps, and fill
+# or decaps where there are any), for the equivalence proof.
+set physical {}
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        if {![llength [get_lib_cells -quiet */[$master getName]]]} { lappend physical [$master getName] }
+    }
+}
+write_verilog -remove_cells $physical $out_dir/$name.v
+
 # ==============================================================================
 # Hold buffers and wires
 # ==============================================================================
@@ -178,9 +188,9 @@ foreach period $::env(REPORT_PERIODS) {
     read_constraints
     report_slack "core_clk at $period ps, extracted"
     set report $out_dir/timing_$period.rpt
-    report_checks -path_delay max -corner ss -group_path_count 10 \
+    report_checks -path_delay max -scenes ss -group_path_count 10 \
         -fields {slew cap fanout} > $report
-    report_checks -path_delay min -corner ff -group_path_count 10 >> $report
+    report_checks -path_delay min -scenes ff -group_path_count 10 >> $report
 }
 
 source scripts/clock_report.tcl

@@ -37,8 +37,14 @@ step function signoff run signoff/thp_tributary.toml --only "${CI_FUNCTION_CHECK
 # Four-state reset check
 step xcheck make xcheck
 
-# Flow at full size, as far as it reaches
-step flow make place
+# Flow at full size through detailed routing
+step flow make route
+
+# Routed database against the constraints, the layout rules and the open items
+step gate make gate
+
+# Routed netlist against the RTL
+step equiv_routed make equiv_routed
 
 # Floorplan and scan targets on the placed design
 step floorplan make check
