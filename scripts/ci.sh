@@ -49,6 +49,9 @@ step equiv_routed make equiv_routed
 # Floorplan and scan targets on the placed design
 step floorplan make check
 
+# Sign-off feed points against the floorplan's straps
+step feeds make feeds
+
 # Constraints and taps on the placed design
 step early make early EARLY_OUT="$OUT/signoff_early"
 
