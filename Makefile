@@ -75,7 +75,7 @@ LAYOUT_COMMON := flow/setup.tcl flow/config.mk constraints/func.sdc
 # Stages
 # ------------------------------------------------------------------------------
 
-.PHONY: synth floorplan scan place cts route final
+.PHONY: synth floorplan scan place cts route eco final
 
 synth:     $(FLOW)/synth/$(DESIGN).v
 floorplan: $(FLOW)/floorplan/$(DESIGN).odb
@@ -83,6 +83,7 @@ scan:      $(FLOW)/scan/$(DESIGN).odb
 place:     $(FLOW)/place/$(DESIGN).odb
 cts:       $(FLOW)/cts/$(DESIGN).odb
 route:     $(FLOW)/route/$(DESIGN).odb
+eco:       $(FLOW)/eco/$(DESIGN).odb
 final:     $(FLOW)/final/$(DESIGN).odb
 
 $(FLOW)/synth/inputs.sha: design.json $(RTL) tools/synth.tcl constraints/func.sdc FORCE
@@ -129,7 +130,15 @@ $(FLOW)/route/$(DESIGN).odb: $(FLOW)/route/inputs.sha
 
 $(FLOW)/route/$(DESIGN).v: $(FLOW)/route/$(DESIGN).odb
 
-$(FLOW)/final/inputs.sha: $(FLOW)/route/$(DESIGN).odb flow/final.tcl $(LAYOUT_COMMON) FORCE
+$(FLOW)/eco/inputs.sha: $(FLOW)/route/$(DESIGN).odb flow/eco.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp,$(FLOW_SETTINGS))
+
+$(FLOW)/eco/$(DESIGN).odb: $(FLOW)/eco/inputs.sha
+	$(LAYOUT_ENV) $(LAYOUT) flow/eco.tcl 2>&1 | tee $(@D)/eco.log
+
+$(FLOW)/eco/$(DESIGN).v: $(FLOW)/eco/$(DESIGN).odb
+
+$(FLOW)/final/inputs.sha: $(FLOW)/eco/$(DESIGN).odb flow/final.tcl $(LAYOUT_COMMON) FORCE
 	$(call stamp,$(FLOW_SETTINGS))
 
 $(FLOW)/final/$(DESIGN).odb: $(FLOW)/final/inputs.sha
@@ -162,7 +171,7 @@ equiv: $(FLOW)/synth/$(DESIGN).v
 
 # The routed netlist against the RTL, with the synthesis stages as hints.
 EQUIV_ROUTED := $(FLOW)/equiv_routed
-equiv_routed: $(FLOW)/route/$(DESIGN).v
+equiv_routed: $(FLOW)/eco/$(DESIGN).v
 	@mkdir -p $(EQUIV_ROUTED)
 	$(call PREPARE_PROOF,$<,$(EQUIV_ROUTED),$(SCAN_OUTPUTS),$(SCAN_HELD)) 2>&1 | tee $(EQUIV_ROUTED)/prepare.log
 	$(call PROVE,$(FLOW),$(notdir $(EQUIV_ROUTED))/equiv.yaml) 2>&1 | tee $(abspath $(EQUIV_ROUTED))/equiv.log
@@ -170,12 +179,12 @@ equiv_routed: $(FLOW)/route/$(DESIGN).v
 # Figures of the routed database in every mode of the sign-off
 # configuration, the layout figures with the first, judged against the
 # open items.
-GATE       := $(FLOW)/route/gate
+GATE       := $(FLOW)/eco/gate
 GATE_MODES  = $(shell python3 scripts/route_gate.py --config $(SIGNOFF) --list-modes)
-gate: $(FLOW)/route/$(DESIGN).odb
+gate: $(FLOW)/eco/$(DESIGN).odb
 	@mkdir -p $(GATE)
 	@rm -f $(GATE)/*.tsv
-	$(foreach entry,$(GATE_MODES),$(GATE_ENV) GATE_MODE=$(firstword $(subst :, ,$(entry))) \
+	$(foreach entry,$(GATE_MODES),$(GATE_ENV) GATE_STAGE=eco GATE_MODE=$(firstword $(subst :, ,$(entry))) \
 	    GATE_SDC="$(subst $(comma), ,$(lastword $(subst :, ,$(entry))))" \
 	    GATE_LAYOUT=$(if $(filter $(entry),$(firstword $(GATE_MODES))),1,0) \
 	    GATE_REPORT=$(GATE)/$(firstword $(subst :, ,$(entry))).tsv \
@@ -211,8 +220,8 @@ scan_sim: $(FLOW)/place/$(DESIGN).odb
 
 # Register file read and write paths at SS on the routed design, at the
 # base period, under sign-off's late derate and the flow's.
-derate: $(FLOW)/route/$(DESIGN).odb
-	env -u CORE_CLK_PERIOD MACRO_LATE_DERATE=$(MACRO_LATE_DERATE) $(LAYOUT) scripts/macro_derate.tcl 2>&1 | tee $(FLOW)/route/macro_derate.log
+derate: $(FLOW)/eco/$(DESIGN).odb
+	env -u CORE_CLK_PERIOD MACRO_LATE_DERATE=$(MACRO_LATE_DERATE) $(LAYOUT) scripts/macro_derate.tcl 2>&1 | tee $(FLOW)/eco/macro_derate.log
 
 # The sign-off configuration's feed points, rewritten from the floorplan's
 # M9 straps. The result is committed; the target fails when it differs, so

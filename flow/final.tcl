@@ -3,7 +3,7 @@
 # Filler, final database, netlist and merged GDS
 # ------------------------------------------------------------------------------
 
-set design_input $::env(FLOW_OUT)/route/$::env(DESIGN_NAME).odb
+set design_input $::env(FLOW_OUT)/eco/$::env(DESIGN_NAME).odb
 source [file dirname [info script]]/setup.tcl
 
 set out_dir $::env(FLOW_OUT)/final

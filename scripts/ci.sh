@@ -37,8 +37,8 @@ step function signoff run signoff/thp_tributary.toml --only "${CI_FUNCTION_CHECK
 # Four-state reset check
 step xcheck make xcheck
 
-# Flow at full size through detailed routing
-step flow make route
+# Flow at full size through detailed routing and the timing ECO
+step flow make eco
 
 # Routed database against the constraints, the layout rules and the open items
 step gate make gate

@@ -3,10 +3,10 @@
 # Register file paths at SS under both late derates
 # ------------------------------------------------------------------------------
 
-set design_input $::env(FLOW_OUT)/route/$::env(DESIGN_NAME).odb
+set design_input $::env(FLOW_OUT)/eco/$::env(DESIGN_NAME).odb
 source [file dirname [info script]]/../flow/setup.tcl
 
-set out_dir $::env(FLOW_OUT)/route
+set out_dir $::env(FLOW_OUT)/eco
 set spef    $out_dir/$::env(DESIGN_NAME).spef
 if {![file exists $spef]} {
     puts stderr "macro_derate: no extracted parasitics at $spef"

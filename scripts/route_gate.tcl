@@ -4,12 +4,12 @@
 # ------------------------------------------------------------------------------
 
 # Run by make gate in one session a mode, which GATE_MODE and GATE_SDC
-# name. GATE_LAYOUT set to 1 adds the layout figures. Each figure is a line
+# name, on the database of the stage GATE_STAGE. GATE_LAYOUT set to 1 adds the layout figures. Each figure is a line
 # of GATE_REPORT with the item, the value and the evidence, separated by
 # tabs, for scripts/route_gate.py.
 
-set design_input $::env(FLOW_OUT)/route/$::env(DESIGN_NAME).odb
-set spef         $::env(FLOW_OUT)/route/$::env(DESIGN_NAME).spef
+set design_input $::env(FLOW_OUT)/$::env(GATE_STAGE)/$::env(DESIGN_NAME).odb
+set spef         $::env(FLOW_OUT)/$::env(GATE_STAGE)/$::env(DESIGN_NAME).spef
 set mode         $::env(GATE_MODE)
 set ::env(SDC_FILES) $::env(GATE_SDC)
 source [file dirname [info script]]/../flow/setup.tcl
