@@ -56,3 +56,24 @@ failing endpoints at 675.7 ps on a routed database of the previous RTL,
 made with the same flow, found about 1,900, in the base sum (755), the
 candidates (537), the weights (138), the RS rounding (128) and smaller
 groups, 20 to 36 ps short. That is the work of the ECO revision.
+
+4 Timing ECO on t1-A
+====================
+
+The ECO stage (``flow/eco.tcl``) then ran on the routed database of
+t1-A. Of the 104 endpoints under 3 ps of slack at 704.2 ps, 89 registers
+had room for a 15 ps later clock and got one ``BUFx2_ASAP7_75t_L`` on their
+clock pin. The first version checked hold only at the D pin, and hold fell
+to +1.9 ps on a scan path into a delayed register; checked at every data
+input, hold stayed where it was.
+
+=========================  ===============  ===============
+Figure                     Before the ECO   After the ECO
+=========================  ===============  ===============
+Setup at 704.2 ps          -5.9 ps          +0.7 ps
+TNS at 704.2 ps            -37 ps           0
+Setup at 675.7 ps          -34.4 ps         -27.8 ps
+Hold at FF                 +10.2 ps         +10.2 ps
+Instances changed          n/a              89 added, 0.06%
+Router violations          0                0
+=========================  ===============  ===============
