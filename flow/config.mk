@@ -204,14 +204,17 @@ export RCX_RULES          = $(PLATFORM_DIR)/rcx_patterns.rules
 # ==============================================================================
 
 # A register that misses setup at SKEW_PERIOD by less than SKEW_SETUP_MARGIN
-# (ps) gets one buffer on its clock pin, if the paths that it launches and
-# the hold of every path into it leave SKEW_DELAY plus their margin. On the
-# first layout of the frozen RTL, 89 such buffers took setup at 704.2 ps
-# from -5.9 to +0.7 ps with hold unchanged.
+# (ps) gets one buffer on its clock pin, if the paths that it launches leave
+# SKEW_DELAY and the hold of every path into it SKEW_HOLD_DELAY, each plus
+# its margin. The buffer's delay is taken as 15 ps at SS and 10 ps at FF. On
+# the first layout of the frozen RTL, 89 such buffers took setup at 704.2 ps
+# from -5.9 to +0.7 ps with hold unchanged. What is left gets one round of
+# repair on the extracted wires.
 export SKEW_PERIOD       = 704.2
 export SKEW_SETUP_MARGIN = 3
 export SKEW_HOLD_MARGIN  = 5
 export SKEW_DELAY        = 15
+export SKEW_HOLD_DELAY   = 10
 export SKEW_BUFFER       = BUFx2_ASAP7_75t_L
 
 # ==============================================================================

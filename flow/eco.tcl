@@ -67,9 +67,9 @@ foreach inst [$block getInsts] {
 # A register that misses setup by a few ps is clocked later by one buffer
 # on its own clock pin, where the paths it launches and the hold of the
 # paths it captures leave room for that delay. The delay of the buffer is
-# taken as SKEW_DELAY (ps) at SS and at FF alike, which overstates it
-# at FF.
-set delay  $::env(SKEW_DELAY)
+# taken as SKEW_DELAY (ps) at SS and SKEW_HOLD_DELAY at FF.
+set delay      $::env(SKEW_DELAY)
+set hold_delay $::env(SKEW_HOLD_DELAY)
 set chosen {}
 set passed_by 0
 foreach path [find_timing_paths -path_delay max -scenes ss -group_path_count 5000 \
@@ -82,7 +82,7 @@ foreach path [find_timing_paths -path_delay max -scenes ss -group_path_count 500
     set launched [worst 1e6 -from $clock_pin -path_delay max -scenes ss]
     set inputs   [get_pins -of_objects $cell -filter "direction == input && name != CLK"]
     set held     [worst 1e6 -to $inputs -path_delay min -scenes ff]
-    if {$launched < $delay + $::env(SKEW_SETUP_MARGIN) || $held < $delay + $::env(SKEW_HOLD_MARGIN)} {
+    if {$launched < $delay + $::env(SKEW_SETUP_MARGIN) || $held < $hold_delay + $::env(SKEW_HOLD_MARGIN)} {
         incr passed_by
         continue
     }
@@ -108,7 +108,32 @@ check_placement
 global_route -end_incremental
 global_connect
 
-detailed_route -output_drc $out_dir/drc.rpt -verbose 1
+detailed_route -output_drc $out_dir/drc_skew.rpt -verbose 1
+
+# ==============================================================================
+# Sizing of what is left
+# ==============================================================================
+
+# Endpoints whose registers had no room for a later clock are left to one
+# round of repair on the extracted wires, which mostly sizes cells. The
+# round is run only where setup still fails.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $out_dir/${name}_skew.spef
+read_extracted $out_dir/${name}_skew.spef
+report_slack "after the skew buffers, core_clk at $::env(SKEW_PERIOD) ps"
+
+if {[worst_slack -max] < 0} {
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $::env(SKEW_SETUP_MARGIN) -max_passes $::env(REPAIR_PASSES)
+    repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN)
+    detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
+    check_placement
+    global_route -end_incremental
+    global_connect
+    detailed_route -output_drc $out_dir/drc.rpt -verbose 1
+} else {
+    file copy -force $out_dir/drc_skew.rpt $out_dir/drc.rpt
+}
 
 write_db  $out_dir/$name.odb
 write_def $out_dir/$name.def
