@@ -47,6 +47,7 @@ PROVE_VERSION = eqcheck --version
 
 # $(call PREPARE_PROOF,NETLIST,FOLDER,REMOVED,HELD) writes the reference, a
 # copy of a layout netlist without the REMOVED outputs, and the job, which
-# holds the HELD inputs (NAME=VALUE), into FOLDER.
+# holds the HELD inputs (NAME=VALUE), into FOLDER. The synthesis stages of
+# the same build folder serve as hints.
 PREPARE_PROOF = EQUIV_NETLIST=$(1) EQUIV_OUT=$(2) EQUIV_REMOVED="$(3)" EQUIV_HELD="$(4)" \
-    THREADS=$(THREADS) gatesyn tools/equiv_netlist.tcl
+    EQUIV_HINTS=$(FLOW_OUT)/synth/stages THREADS=$(THREADS) gatesyn tools/equiv_netlist.tcl
