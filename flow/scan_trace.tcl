@@ -13,8 +13,8 @@ set block [ord::get_db_block]
 set scan_max_chain 600
 set scan_ports     64
 
-proc is_buffer {master}   { regexp {^(BUF|HB[0-9])} [$master getName] }
-proc is_inverter {master} { regexp {^INV} [$master getName] }
+proc is_buffer {master}   { regexp {^(BUF|CKBUF|HB[0-9])} [$master getName] }
+proc is_inverter {master} { regexp {^(INV|CKINV)} [$master getName] }
 proc is_scan_flop {master} { regexp {^SDF[HL]x} [$master getName] }
 
 # ==============================================================================
