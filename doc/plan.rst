@@ -428,6 +428,12 @@ clock PLL is a square at the northeast corner whose side is one fifth of the
 outline height: a hard placement blockage with routing blockages on M1 to
 M5.
 
+The outline is sized from the cells as placed. With 25,140 um2 of standard
+cells and macros after placement (3,745 um2 of macros), 172.8 by 276.48 um
+gives a core of 43,030 um2 less the keep-out (a 55.30 um square) and
+58.4% utilization; 173.5 um gave 57.5%. The width is fixed at that value
+from RTL freeze on.
+
 The lanes run east-west as 32 strips stacked south to north, lane 0 at the
 south, west of the keep-out. The reflection bank is a grid of four rows (one
 lane group each) and ``TAPS`` columns (one tap each) in the middle of the
