@@ -106,12 +106,10 @@ create_obstruction -layer M5 \
     -region [list [expr {$keepout_x - $halo}] [expr {$keepout_y - $halo}] $die_width $die_height]
 
 # The rows under the keep-out are cut back to its west edge, so that no tap,
-# rail or cell lands there. So is a row whose top rail lies in the M5 halo,
-# because that rail gets no via up to M5 east of the keep-out's edge: its
-# cells hung on the rail alone and read 5.8% of VSS drop at sign-off.
+# rail or cell lands there.
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMax] <= round(($keepout_y - $halo) * $dbu)} { continue }
+    if {[$box yMax] <= round($keepout_y * $dbu)} { continue }
     set site [$row getSite]
     set sites [expr {(round($keepout_x * $dbu) - [$box xMin]) / [$site getWidth]}]
     set name [$row getName]
