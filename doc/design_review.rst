@@ -142,15 +142,15 @@ figure in the plan.
      - serious
      - Write data, address and enable are registered once a row; the macros
        are clocked from the register tree.
-     - Not yet covered: a trial hold repair at placement added 288
-       buffers (run p4), but the count at macro pins waits for the clock
-       tree.
+     - Clock tree and hold repair of the routed design: 914 hold buffers
+       end at register file pins, 7,459 in the whole design, by the
+       repair's names (run r3).
    * - B6
      - Sign-off counts the keep-out as core, so the plan's 58% reads 54.1%.
      - minor
      - Both definitions are stated (design specification, section 9).
-     - Not yet covered: the early sign-off check reports no utilization
-       figure, so the comparison waits for the first whole sign-off run.
+     - The floorplan check and sign-off's ``utilisation_pct`` on the same
+       routed DEF (run r3).
    * - G1
      - A delay change from 479 to 480 splits a block between the read
        (q = 14) and the aligner (r = 0).
@@ -165,5 +165,82 @@ figure in the plan.
      - minor
      - The flow times the macro with a derate of 1.35; sign-off keeps its
        10%.
-     - Not yet covered: the read-register paths are timed at 1.35 in the
-       flow (run p4); the report under both derates is not written yet.
+     - ``make derate`` reports the register file's read and write paths at
+       SS under both late derates on the routed design (run r3).
+
+3 Second review
+===============
+
+The plan and the requirements were read a second time, without a run, for
+cases that the first review had not worked. The table gives each case, the
+outcome on the design as it then stood, and the test that now shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 26 24
+
+   * - Item
+     - Failing case
+     - Outcome
+     - Fix
+     - Covered by
+   * - S1
+     - A commit names a block count through 32-bit data. With an ordinary
+       comparison a count that wraps, or a counter wider than the named
+       count, makes every commit after the wrap apply at once and read as
+       late.
+     - already handled
+     - The count is 16 bits wide and a commit is due when (b - N) mod
+       65,536 < 32,768 (design specification, section 5.3); the horizon of
+       32,768 blocks is now stated.
+     - Testbench run ``test=commits``: the count passes 65,536, a commit
+       named past the wrap applies on time with late clear, one named
+       40,000 ahead applies at once with late set.
+   * - S2
+     - R_1 = 3 is committed for block 10,000, then R_1 = 7 is written and
+       committed for block 20,000 while the first is armed. Copied when it
+       applies, or replaced by the second, the value 3 is applied early or
+       never.
+     - fixed
+     - A commit takes its fields when COMMIT is written. A COMMIT while one
+       is armed is refused and sets STATUS bit 3, and newer writes wait for
+       the next commit.
+     - Testbench run ``test=commits``: the refused commit, 3 at the first
+       N and 7 only after a later commit, and a sweep of COMMIT writes
+       around the apply edge.
+   * - S3
+     - The history advanced per accepted block while the DAC line moves
+       every cycle, so after one cycle without ``sym_valid`` every tap
+       cancelled the echo of the wrong block for up to 62 blocks.
+     - fixed
+     - From the first block on, a block is taken every cycle. A gap is a
+       block of zero samples that is written to the history, and the block
+       after it starts its dense feedback afresh.
+     - Testbench run ``test=gaps`` (impulses at 448, 449, 479 and 1,984 with
+       gaps around their echoes, then random gaps with adaptation), and
+       ``test=commits``, which carries the count with gaps.
+   * - S4
+     - A master that holds ``reg_req`` through a register reset makes a new
+       request after it, so a cancelled write can run twice; a master that
+       drops it may still be owed an acknowledge.
+     - specified
+     - ``reg_req`` must be low during a register reset, which cancels an
+       access without acknowledge once its synchronizer has passed it; an
+       acknowledge due before then still appears (interface
+       specification, section 4.1). The RTL was unchanged.
+     - Testbench runs ``test=reg_resets``: an assertion on the master's
+       ``reg_req``, the read-back of a cancelled write, and an access in the
+       first cycle after the reset.
+   * - S5
+     - The core reset synchronizer of each tributary releases two or three
+       cycles after ``core_rst_n`` rises, so blocks sent at once are lost in
+       one tributary and not in another, and one commit lands on different
+       blocks.
+     - specified
+     - ``sym_valid`` must be low at the first four rising edges after
+       ``core_rst_n`` rises (design specification, section 6.2). The RTL
+       was unchanged.
+     - Testbench runs ``test=core_resets``: each reset is released on time
+       or one cycle late at random, and block 0 and a commit for block 160
+       are checked in both cases; a bench that sends from the third edge
+       fails, its count one block apart between the two delays.

@@ -23,9 +23,16 @@ p3   placement      4        +5.5 (-23.0)     0 (-2.0)       -8.7       0       
 p4   placement      4        -4.3 (-32.8)     -0.01 (-5.9)   -9.2       0         n/a   24,904
 r1   GDS            4        -13.5 (-42.0)    -0.59 (-28.8)  +1.3       0         0     n/a
 r2   sign-off       4        -6.9             -0.058         met        n/a       pass  n/a
+t1   ECO            4        +0.7 (-27.8)     0 (-24.1)      +10.2      0         0     n/a
+r3   sign-off       4        +1.5 (-27.1)     0 (n/a)        +7.5       0         pass n/a
 ===  =============  =======  ===============  =============  =========  ========  ====  ===============
 
 Synthesis slack (s1) is the tool's own figure with ideal clocks and no
-repair, at eight taps. Run r1 gives the flow's figures on extracted routed
-wires (hold is after repair), and run r2 the sign-off command's, where DRC
-is the kit's deck.
+repair, at eight taps. From run t1 on, the RTL has gap blocks and refused
+commits and is frozen, and the outline is 172.8 by 276.48 um; run t1 gives
+the flow's figures after its ECO stage, and run m2 (bench, coverage and
+mutants only) has no row. Run r1 gives the flow's figures on extracted
+routed wires (hold is after repair), and run r2 the sign-off command's,
+where DRC is the kit's deck. Run r3 gives the flow's figures after the ECO
+stage; sign-off's setup and hold items passed there, but its slack figures
+were not kept.
