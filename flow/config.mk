@@ -65,7 +65,7 @@ export DIE_WIDTH        ?= 172.8
 # of the die height.
 export KEEPOUT_FRACTION  = 0.2
 export KEEPOUT_LAYERS    = M1 M2 M3 M4 M5
-export KEEPOUT_HALO      = 0.27
+export KEEPOUT_HALO      = 0.12
 
 # ==============================================================================
 # Macros
