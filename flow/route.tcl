@@ -75,8 +75,11 @@ report_slack "global route"
 # Repair on global routes
 # ==============================================================================
 
+# A hold miss that the setup repair finds and cannot mend makes it take all
+# its steps back, so hold is repaired first.
 global_route -start_incremental
 repair_design
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -max_passes $::env(REPAIR_PASSES)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
