@@ -22,9 +22,11 @@ SYNTH_VERSION = gatesyn --version
 LAYOUT         = laypnr -no_init -no_splash -threads $(THREADS) -exit
 LAYOUT_VERSION = laypnr -version
 
-# Stage scripts source these in place of their plain OpenROAD calls.
+# Stage scripts source these in place of their plain OpenROAD calls, or
+# ahead of their repairs.
 export GLOBAL_PLACE_TCL = tools/hooks/global_place.tcl
 export CTS_TREE_TCL     = tools/hooks/cts_tree.tcl
+export REPAIR_PRICE_TCL = tools/hooks/repair_price.tcl
 
 # ------------------------------------------------------------------------------
 # Simulation
