@@ -116,13 +116,13 @@ $(FLOW)/place/$(DESIGN).odb: $(FLOW)/place/inputs.sha
 
 $(FLOW)/place/$(DESIGN).def: $(FLOW)/place/$(DESIGN).odb
 
-$(FLOW)/cts/inputs.sha: $(FLOW)/place/$(DESIGN).odb flow/cts.tcl $(CTS_TREE_TCL) $(LAYOUT_COMMON) FORCE
+$(FLOW)/cts/inputs.sha: $(FLOW)/place/$(DESIGN).odb flow/cts.tcl $(CTS_TREE_TCL) $(REPAIR_PRICE_TCL) $(LAYOUT_COMMON) FORCE
 	$(call stamp,$(FLOW_SETTINGS))
 
 $(FLOW)/cts/$(DESIGN).odb: $(FLOW)/cts/inputs.sha
 	$(LAYOUT_ENV) $(LAYOUT) flow/cts.tcl 2>&1 | tee $(@D)/cts.log
 
-$(FLOW)/route/inputs.sha: $(FLOW)/cts/$(DESIGN).odb flow/route.tcl $(LAYOUT_COMMON) FORCE
+$(FLOW)/route/inputs.sha: $(FLOW)/cts/$(DESIGN).odb flow/route.tcl $(REPAIR_PRICE_TCL) $(LAYOUT_COMMON) FORCE
 	$(call stamp,$(FLOW_SETTINGS))
 
 $(FLOW)/route/$(DESIGN).odb: $(FLOW)/route/inputs.sha
@@ -130,7 +130,7 @@ $(FLOW)/route/$(DESIGN).odb: $(FLOW)/route/inputs.sha
 
 $(FLOW)/route/$(DESIGN).v: $(FLOW)/route/$(DESIGN).odb
 
-$(FLOW)/eco/inputs.sha: $(FLOW)/route/$(DESIGN).odb flow/eco.tcl $(LAYOUT_COMMON) FORCE
+$(FLOW)/eco/inputs.sha: $(FLOW)/route/$(DESIGN).odb flow/eco.tcl $(REPAIR_PRICE_TCL) $(LAYOUT_COMMON) FORCE
 	$(call stamp,$(FLOW_SETTINGS))
 
 $(FLOW)/eco/$(DESIGN).odb: $(FLOW)/eco/inputs.sha

@@ -14,6 +14,11 @@ set name $::env(DESIGN_NAME)
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 
+# Repair settings of the layout tool
+if {[info exists ::env(REPAIR_PRICE_TCL)] && $::env(REPAIR_PRICE_TCL) ne ""} {
+    source $::env(REPAIR_PRICE_TCL)
+}
+
 # ==============================================================================
 # Register file clocks off the tree
 # ==============================================================================

@@ -14,6 +14,11 @@ set name $::env(DESIGN_NAME)
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 
+# Repair settings of the layout tool
+if {[info exists ::env(REPAIR_PRICE_TCL)] && $::env(REPAIR_PRICE_TCL) ne ""} {
+    source $::env(REPAIR_PRICE_TCL)
+}
+
 # The SDC takes the port budgets from the tree's mean arrival, so it is read
 # again whenever the parasitics change. Repair works at its own period.
 set ::env(CORE_CLK_PERIOD) $::env(ROUTE_REPAIR_PERIOD)
