@@ -136,7 +136,7 @@ $(FLOW)/eco/inputs.sha: $(FLOW)/route/$(DESIGN).odb flow/eco.tcl $(REPAIR_PRICE_
 $(FLOW)/eco/$(DESIGN).odb: $(FLOW)/eco/inputs.sha
 	$(LAYOUT_ENV) $(LAYOUT) flow/eco.tcl 2>&1 | tee $(@D)/eco.log
 
-$(FLOW)/eco/$(DESIGN).v: $(FLOW)/eco/$(DESIGN).odb
+$(FLOW)/eco/$(DESIGN).v $(FLOW)/eco/$(DESIGN).def: $(FLOW)/eco/$(DESIGN).odb
 
 $(FLOW)/final/inputs.sha: $(FLOW)/eco/$(DESIGN).odb flow/final.tcl $(LAYOUT_COMMON) FORCE
 	$(call stamp,$(FLOW_SETTINGS))
@@ -202,7 +202,7 @@ xcheck: $(CELL_MODELS)/files.f
 check: $(FLOW)/place/$(DESIGN).def
 	python3 scripts/check_floorplan.py --def $< --report $(FLOW)/place/check.rpt
 
-slvt: $(FLOW)/place/$(DESIGN).def
+slvt: $(FLOW)/eco/$(DESIGN).def
 	python3 scripts/slvt_share.py $<
 
 early: $(FLOW)/place/$(DESIGN).def

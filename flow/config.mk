@@ -217,6 +217,16 @@ export SKEW_DELAY        = 15
 export SKEW_HOLD_DELAY   = 10
 export SKEW_BUFFER       = BUFx2_ASAP7_75t_L
 
+# Before the ECO, SLVT cells go back to LVT until SLVT is VT_SLVT_SHARE (%)
+# of the logic cells, those with the most setup slack at SKEW_PERIOD first,
+# and none that would leave an endpoint under VT_SLACK_FLOOR (ps). The
+# floor is above the 28.5 ps between the base and ECO periods, so no path
+# that the ECO revision must close is slowed. Two points of the
+# specification's 32% are left to the ECO rounds.
+export VT_SLVT_SHARE     = 30
+export VT_SLACK_FLOOR    = 30
+export VT_BATCH          = 4000
+
 # ==============================================================================
 # Final
 # ==============================================================================

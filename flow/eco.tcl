@@ -56,6 +56,98 @@ read_extracted $::env(FLOW_OUT)/route/$name.spef
 report_slack "routed, core_clk at $::env(SKEW_PERIOD) ps"
 
 # ==============================================================================
+# Threshold voltage recovery
+# ==============================================================================
+
+# Repair after the tree and on the routes takes SLVT wherever it gains, and
+# can run past the specification's share. SLVT cells with the most setup
+# slack go back to their LVT twin, which has the same outline and pins, so
+# the routes stand. Cells off every timed data path, the clock tree among
+# them, are left alone. A swap that takes an endpoint below VT_SLACK_FLOOR
+# (ps) is taken back.
+set logic_cells 0
+set slvt_cells {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(\w+)_ASAP7_75t_(SL|L|R)$} $master -> base flavour]} continue
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} $base]} continue
+    incr logic_cells
+    if {$flavour ne "SL" || [$inst isDoNotTouch]} continue
+    set on_clock 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { set on_clock 1 }
+    }
+    if {!$on_clock} { lappend slvt_cells $inst }
+}
+set allowed [expr {int(floor($::env(VT_SLVT_SHARE) / 100.0 * $logic_cells))}]
+set slvt_total 0
+foreach inst [$block getInsts] {
+    if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} { incr slvt_total }
+}
+set excess [expr {$slvt_total - $allowed}]
+set wns_before [worst_slack -max]
+puts "threshold voltage: $slvt_total SLVT of $logic_cells cells, $allowed allowed, [llength $slvt_cells] may change"
+
+proc cell_slack {inst} {
+    set worst 1e30
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+
+set floor $::env(VT_SLACK_FLOOR)
+set swapped 0
+set returned 0
+while {$excess > 0} {
+    set ranked {}
+    foreach inst $slvt_cells {
+        set slack [cell_slack $inst]
+        if {$slack > $floor && $slack < 1e6} { lappend ranked [list $slack $inst] }
+    }
+    if {![llength $ranked]} break
+    set ranked [lsort -real -decreasing -index 0 $ranked]
+    set batch [lrange $ranked 0 [expr {min($excess, $::env(VT_BATCH)) - 1}]]
+    set changed {}
+    foreach entry $batch {
+        set inst [lindex $entry 1]
+        set master [[$inst getMaster] getName]
+        set twin [regsub {_SL$} $master _L]
+        replace_cell [$inst getName] [get_lib_cells */$twin]
+        dict set changed [$inst getName] $master
+    }
+    # Endpoints pushed below the floor give back the swapped cells on their
+    # paths.
+    foreach path [find_timing_paths -path_delay max -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max $floor] {
+        foreach point [get_property $path points] {
+            set name [get_full_name [get_cells -of_objects [get_property $point pin]]]
+            if {[dict exists $changed $name]} {
+                replace_cell $name [get_lib_cells */[dict get $changed $name]]
+                dict unset changed $name
+                incr returned
+            }
+        }
+    }
+    set kept [dict size $changed]
+    incr swapped $kept
+    incr excess -$kept
+    set left {}
+    foreach inst $slvt_cells {
+        if {![dict exists $changed [$inst getName]] && [string match *_SL [[$inst getMaster] getName]]} { lappend left $inst }
+    }
+    set slvt_cells $left
+    puts "threshold voltage: $kept to LVT in this batch, [llength $slvt_cells] SLVT left, worst slack [format %.2f [worst_slack -max]] ps"
+    if {$kept == 0} break
+}
+puts "threshold voltage: $swapped cells to LVT, $returned taken back, [expr {$slvt_total - $swapped}] SLVT of $logic_cells"
+if {[worst_slack -max] < $wns_before - 0.01} {
+    error "threshold voltage: worst slack fell from $wns_before to [worst_slack -max] ps"
+}
+
+# ==============================================================================
 # Instances before the ECO
 # ==============================================================================
 
