@@ -460,7 +460,11 @@ scan_*                     south
 Signals route on M1 to M7; M8 and M9 carry the power mesh. Standard-cell
 rails run on M1 and M2, and the macros' M4 supply stripes are reached by
 straps over the macros. The static drop is at most 3% of the supply on each
-rail.
+rail. M5 is blocked 0.12 um beyond the keep-out, just over half a strap's
+width, so that no strap end enters it while the rails of the last full row
+below it keep their vias up. The top row's VDD rail east of the keep-out's
+west edge lies within M5 spacing of the keep-out and is fed along M1 and M2
+from the west.
 
 10 Figures of the reference model
 =================================
