@@ -123,10 +123,10 @@ while {$excess > 0} {
     foreach path [find_timing_paths -path_delay max -group_path_count 100000 \
                       -endpoint_path_count 1 -slack_max $floor] {
         foreach point [get_property $path points] {
-            set name [get_full_name [get_cells -of_objects [get_property $point pin]]]
-            if {[dict exists $changed $name]} {
-                replace_cell $name [get_lib_cells */[dict get $changed $name]]
-                dict unset changed $name
+            set cell [get_full_name [get_cells -of_objects [get_property $point pin]]]
+            if {[dict exists $changed $cell]} {
+                replace_cell $cell [get_lib_cells */[dict get $changed $cell]]
+                dict unset changed $cell
                 incr returned
             }
         }
