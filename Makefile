@@ -6,7 +6,9 @@
 SHELL       := bash
 .SHELLFLAGS := -o pipefail -c
 
-# A stage that fails leaves no output that a later call would take as new.
+# A stage that fails leaves no output that a later call would take as new,
+# and each layout stage removes its database before it runs, so that one
+# left from an earlier run is never taken for its result.
 .DELETE_ON_ERROR:
 
 include tools/tools.mk
@@ -100,18 +102,21 @@ $(FLOW)/floorplan/inputs.sha: $(FLOW)/synth/$(DESIGN).v flow/floorplan.tcl flow/
 	$(call stamp,$(FLOW_SETTINGS))
 
 $(FLOW)/floorplan/$(DESIGN).odb: $(FLOW)/floorplan/inputs.sha
+	@rm -f $@
 	$(LAYOUT_ENV) $(LAYOUT) flow/floorplan.tcl 2>&1 | tee $(@D)/floorplan.log
 
 $(FLOW)/scan/inputs.sha: $(FLOW)/floorplan/$(DESIGN).odb flow/scan_insert.tcl $(LAYOUT_COMMON) FORCE
 	$(call stamp,$(FLOW_SETTINGS))
 
 $(FLOW)/scan/$(DESIGN).odb: $(FLOW)/scan/inputs.sha
+	@rm -f $@
 	$(LAYOUT_ENV) $(LAYOUT) flow/scan_insert.tcl 2>&1 | tee $(@D)/scan.log
 
 $(FLOW)/place/inputs.sha: $(FLOW)/scan/$(DESIGN).odb flow/place.tcl flow/scan_stitch.tcl $(GLOBAL_PLACE_TCL) $(LAYOUT_COMMON) FORCE
 	$(call stamp,$(FLOW_SETTINGS))
 
 $(FLOW)/place/$(DESIGN).odb: $(FLOW)/place/inputs.sha
+	@rm -f $@
 	$(LAYOUT_ENV) SCAN_CHAINS=$(@D)/scan_chains.tsv $(LAYOUT) flow/place.tcl 2>&1 | tee $(@D)/place.log
 
 $(FLOW)/place/$(DESIGN).def: $(FLOW)/place/$(DESIGN).odb
@@ -120,12 +125,14 @@ $(FLOW)/cts/inputs.sha: $(FLOW)/place/$(DESIGN).odb flow/cts.tcl $(CTS_TREE_TCL)
 	$(call stamp,$(FLOW_SETTINGS))
 
 $(FLOW)/cts/$(DESIGN).odb: $(FLOW)/cts/inputs.sha
+	@rm -f $@
 	$(LAYOUT_ENV) $(LAYOUT) flow/cts.tcl 2>&1 | tee $(@D)/cts.log
 
 $(FLOW)/route/inputs.sha: $(FLOW)/cts/$(DESIGN).odb flow/route.tcl $(REPAIR_PRICE_TCL) $(LAYOUT_COMMON) FORCE
 	$(call stamp,$(FLOW_SETTINGS))
 
 $(FLOW)/route/$(DESIGN).odb: $(FLOW)/route/inputs.sha
+	@rm -f $@
 	$(LAYOUT_ENV) $(LAYOUT) flow/route.tcl 2>&1 | tee $(@D)/route.log
 
 $(FLOW)/route/$(DESIGN).v: $(FLOW)/route/$(DESIGN).odb
@@ -134,6 +141,7 @@ $(FLOW)/eco/inputs.sha: $(FLOW)/route/$(DESIGN).odb flow/eco.tcl $(REPAIR_PRICE_
 	$(call stamp,$(FLOW_SETTINGS))
 
 $(FLOW)/eco/$(DESIGN).odb: $(FLOW)/eco/inputs.sha
+	@rm -f $@
 	$(LAYOUT_ENV) $(LAYOUT) flow/eco.tcl 2>&1 | tee $(@D)/eco.log
 
 $(FLOW)/eco/$(DESIGN).v $(FLOW)/eco/$(DESIGN).def: $(FLOW)/eco/$(DESIGN).odb
@@ -142,6 +150,7 @@ $(FLOW)/final/inputs.sha: $(FLOW)/eco/$(DESIGN).odb flow/final.tcl $(LAYOUT_COMM
 	$(call stamp,$(FLOW_SETTINGS))
 
 $(FLOW)/final/$(DESIGN).odb: $(FLOW)/final/inputs.sha
+	@rm -f $@
 	$(LAYOUT_ENV) $(LAYOUT) flow/final.tcl 2>&1 | tee $(@D)/final.log
 
 # ------------------------------------------------------------------------------
