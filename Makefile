@@ -310,7 +310,11 @@ clocks: $(FINAL).odb $(VIEWS)/$(DESIGN)_ss.spef $(VIEWS)/$(DESIGN)_ff.spef
 SIGNOFF_OUT     := build/signoff_whole
 SIGNOFF_JOBS    := 4
 SIGNOFF_SUMMARY := $(SIGNOFF_OUT).summary
-SIGNOFF_RUN      = $(SIGNOFF_ENV) signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
+
+# SIGNOFF_FLAGS=--record writes the run's main figures to runs/signoff.csv,
+# which later runs are held to.
+SIGNOFF_FLAGS   ?=
+SIGNOFF_RUN      = $(SIGNOFF_ENV) signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 # $(call signoff_step,NAME,COMMAND)
 define signoff_step
