@@ -31,7 +31,7 @@ Routed hold at FF           not kept            +10.2 ps
 Router violations           0                   0
 ==========================  ==================  ==================
 
-In t1-B the repair after the tree stopped with RSZ-9960: after its first
+In t1-B the repair after the tree stopped early: after its first
 steps it judged the target out of reach, with more than 10% of the period
 still missed, and took fewer steps. It did the same on global routes,
 where it resized 39 cells in all. The first full run of this RTL, with the

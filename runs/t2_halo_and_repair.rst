@@ -48,14 +48,14 @@ ECO instances changed      0.02%             1.16%             0.61%            
 
 In t2-H the repair on the global routes found a hold miss of 4.9 ps at a
 tap's read-setting register that it could not mend, and took back every
-step of its setup repair (RSZ-9930, "it cost hold slack"), so the routes
-were left at -131 ps. With hold repaired first (t2-A), the setup repair
+step of its setup repair because hold had worsened, so the routes were
+left at -131 ps. With hold repaired first (t2-A), the setup repair
 kept its steps and reached -24 ps.
 
 In t2-A, and in every earlier run, the repair after the tree and on the
 global routes stopped with about a quarter of the core free, because its
-default price judged further steps not worth their area (RSZ-9933). The
-core has room and the specification sets no cell area, so the price was
+default price judged further steps not worth their area. The layout
+tool's messages are quoted in ``tools/logs/repair.txt``. The core has room and the specification sets no cell area, so the price was
 raised to 10, the value that the layout tool's guide gives for that case
 (``tools/hooks/repair_price.tcl``). In t2-B the tree's repair gained 22 ps,
 the routed design met the base period with 10 ps to spare, and the ECO
