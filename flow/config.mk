@@ -180,7 +180,7 @@ export MACRO_CLOCK_LEVEL = 1
 # Setup repair after the tree aims CTS_SETUP_MARGIN (ps) past the base
 # period, not the ECO period. The tree costs the worst paths about 85 ps,
 # and from 106 ps short at 675.7 ps the repair took the ECO target for out
-# of reach after its first steps and stopped 59 ps short (RSZ-9960). Hold is
+# of reach after its first steps and stopped 59 ps short. Hold is
 # repaired to HOLD_MARGIN at the tree and again on global routes, which
 # leaves room for the extracted wires to differ from the estimate.
 export CTS_REPAIR_PERIOD = 704.2
