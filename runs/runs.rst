@@ -24,7 +24,10 @@ p4   placement      4        -4.3 (-32.8)     -0.01 (-5.9)   -9.2       0       
 r1   GDS            4        -13.5 (-42.0)    -0.59 (-28.8)  +1.3       0         0     n/a
 r2   sign-off       4        -6.9             -0.058         met        n/a       pass  n/a
 t1   ECO            4        +0.7 (-27.8)     0 (-24.1)      +10.2      0         0     n/a
-r3   sign-off       4        +1.5 (-27.1)     0 (n/a)        +7.5       0         pass n/a
+r3   sign-off       4        +1.5 (-27.1)     0 (n/a)        +7.5       0         pass  n/a
+t2   ECO            4        +10.1 (-18.4)    0 (n/a)        +9.7       0         0     n/a
+r4   sign-off       4        +17.3            0              +9.5       0         pass  26,339
+r5   sign-off       4        +17.3            0              +9.5       0         pass  26,339
 ===  =============  =======  ===============  =============  =========  ========  ====  ===============
 
 Synthesis slack (s1) is the tool's own figure with ideal clocks and no
@@ -35,4 +38,10 @@ mutants only) has no row. Run r1 gives the flow's figures on extracted
 routed wires (hold is after repair), and run r2 the sign-off command's,
 where DRC is the kit's deck. Run r3 gives the flow's figures after the ECO
 stage; sign-off's setup and hold items passed there, but its slack figures
-were not kept.
+were not kept. Run t2 gives the flow's figures of its layout t2-B, and runs
+r4 and r5 the sign-off command's, with the area of the final layout's
+cells and macros. Run r5 is the first ``SIGNOFF PASS``.
+
+``runs/signoff.csv`` holds the main figures of run r5, as the sign-off
+command wrote them with ``--record`` (``make signoff
+SIGNOFF_FLAGS=--record``); its record check holds later runs to them.

@@ -1,6 +1,6 @@
-===========================================
+==============================================
 Run t2: narrower halo and the repair's price
-===========================================
+==============================================
 
 1 Runs
 ======
