@@ -142,15 +142,15 @@ figure in the plan.
      - serious
      - Write data, address and enable are registered once a row; the macros
        are clocked from the register tree.
-     - Clock tree and hold repair of the routed design: 914 hold buffers
-       end at register file pins, 7,459 in the whole design, by the
-       repair's names (run r3).
+     - Clock tree and hold repair of the routed design: 601 hold buffers
+       end at register file pins, 8,311 in the whole design, by the
+       repair's names (run r4).
    * - B6
      - Sign-off counts the keep-out as core, so the plan's 58% reads 54.1%.
      - minor
      - Both definitions are stated (design specification, section 9).
      - The floorplan check and sign-off's ``utilisation_pct`` on the same
-       routed DEF (run r3).
+       routed design: 61.6% and 57.8% (run r4).
    * - G1
      - A delay change from 479 to 480 splits a block between the read
        (q = 14) and the aligner (r = 0).
@@ -166,7 +166,7 @@ figure in the plan.
      - The flow times the macro with a derate of 1.35; sign-off keeps its
        10%.
      - ``make derate`` reports the register file's read and write paths at
-       SS under both late derates on the routed design (run r3).
+       SS under both late derates on the routed design (run r4).
 
 3 Second review
 ===============
