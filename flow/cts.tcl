@@ -39,6 +39,83 @@ foreach inst [$block getInsts] {
 puts "register files: [llength $macro_clock_pins] clock pins taken off the tree"
 
 # ==============================================================================
+# Clock gates at the leaves
+# ==============================================================================
+
+# Each unit stage has one clock gate, whose registers spread over most of
+# the die, so a path between two stages parted from its capture clock near
+# the root and paid the derates of two long branches. Every gate is split
+# here into one gate per cluster of at most CLOCK_GATE_LEAF registers, the
+# clusters cut by halving at the median along the longer side, and each
+# gate is placed at its cluster's centre. The gates then sit at the last
+# level of one tree, so launch and capture share it down to their leaves.
+proc split_cluster {sinks limit} {
+    if {[llength $sinks] <= $limit} { return [list $sinks] }
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    concat [split_cluster [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+           [split_cluster [lrange $sorted $half end] $limit]
+}
+
+if {$::env(CLOCK_GATE_LEAF) > 0} {
+    set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
+    }
+    set leaf_gates 0
+    foreach gate $gates {
+        set gated_net [[$gate findITerm GCLK] getNet]
+        set sinks {}
+        foreach iterm [$gated_net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lassign [[$iterm getInst] getLocation] x y
+            lappend sinks [list $iterm $x $y]
+        }
+        set clusters [split_cluster $sinks $::env(CLOCK_GATE_LEAF)]
+        set index 0
+        foreach cluster $clusters {
+            if {$index == 0} {
+                set leaf $gate
+                set net $gated_net
+                $leaf swapMaster $gate_master
+            } else {
+                set leaf [odb::dbInst_create $block $gate_master "[$gate getName]_leaf$index"]
+                set net [odb::dbNet_create $block "[$gated_net getName]_leaf$index"]
+                $net setSigType CLOCK
+                foreach pin {CLK ENA SE} {
+                    [$leaf findITerm $pin] connect [[$gate findITerm $pin] getNet]
+                }
+                [$leaf findITerm GCLK] connect $net
+                foreach sink $cluster {
+                    set iterm [lindex $sink 0]
+                    $iterm disconnect
+                    $iterm connect $net
+                }
+            }
+            set xs [lmap sink $cluster {lindex $sink 1}]
+            set ys [lmap sink $cluster {lindex $sink 2}]
+            $leaf setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+                              [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+            $leaf setPlacementStatus PLACED
+            incr index
+            incr leaf_gates
+        }
+    }
+    puts "clock gates: [llength $gates] split into $leaf_gates at the leaves"
+    detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
+    global_connect
+
+    # Each enable now fans out to one gate a cluster across the unit.
+    estimate_parasitics -placement
+    repair_design
+}
+
+# ==============================================================================
 # Clock trees
 # ==============================================================================
 
@@ -251,6 +328,7 @@ foreach period $::env(REPORT_PERIODS) {
     report_checks -path_delay max -scenes ss -group_path_count 10 \
         -fields {slew cap fanout} > $report
     report_checks -path_delay min -scenes ff -group_path_count 10 >> $report
+    source scripts/tree_cost.tcl
 }
 
 source scripts/clock_report.tcl
