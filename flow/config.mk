@@ -123,7 +123,14 @@ export PDN_M6            = 0.576 5.4 3.0
 export PDN_M7            = 0.544 10.8 4.8
 export PDN_M8            = 1.6 10.8 6.0
 export PDN_M9            = 1.6 10.8 6.0
-export PDN_MACRO_M5      = 0.12 4.32 1.0
+
+# Sign-off draws each register file's current (its Liberty power and the
+# specification's 1.5 mW, about 9.4 mW) at the macro's centre, so the
+# drop there is set by the vias from the macro's M4 stripes up to M6. With
+# two strap pairs a macro (4.32 um pitch) the top row's macros read 2.98%
+# on VSS in run r4; four times as many straps halved the drop at the
+# macros in the placement trials of run t3.
+export PDN_MACRO_M5      = 0.12 1.08 0.3
 
 # Via cut pitch (um) for the layer pairs that pdngen spaces too closely.
 export PDN_CUT_PITCH_M6  = 0.078
@@ -158,14 +165,23 @@ export REPAIR_PASSES     = 10
 # Clock tree
 # ==============================================================================
 
-# One buffer size from root to leaves, with clock wires taken at M5's
-# figures (setup.tcl), keeps the insertion short. SLVT buffers took it from
-# 350 to 319 ps at SS, and the slack at 704.2 ps from -46 to -24 ps, since
-# the 5% derates act on the whole latency below the common trunk. The skew
-# bound holds the registers at the ports near the mean arrival, from which
-# the port budgets count; a bound of 35 ps lost 20 ps of slack.
-export CTS_ROOT_BUFFER   = BUFx12_ASAP7_75t_SL
-export CTS_BUFFERS       = BUFx12_ASAP7_75t_SL
+# One tree from the south pin. Each unit stage's clock gate is split into
+# one gate a leaf cluster of at most CLOCK_GATE_LEAF registers, so the
+# gates are the tree's last level. The tree builder clusters its sinks by
+# CTS_SINK_CLUSTER (sinks, diameter in um) and buffers with one size,
+# clock wires taken at M5's figures (setup.tcl). In run t3 at the clock
+# tree stage on one placement, this reached -40.8 ps at 675.7 ps against
+# -47.3 ps for one gate a stage with BUFx12 and no clustering; leaf gates
+# alone (-62.0) or clustering alone (-56.0) did worse. The tree's cost on
+# the 100 worst paths stayed at 26 to 34 ps in every trial, because the
+# base sum and the candidates lie apart and part below the third level. The
+# skew bound holds the registers at the ports near the mean arrival, from
+# which the port budgets count.
+export CLOCK_GATE_LEAF   = 24
+export CLOCK_GATE_CELL   = ICGx4_ASAP7_75t_SL
+export CTS_SINK_CLUSTER  = 30 50
+export CTS_ROOT_BUFFER   = BUFx24_ASAP7_75t_SL
+export CTS_BUFFERS       = BUFx16f_ASAP7_75t_SL
 export CTS_MAX_SKEW      = 20
 
 # The register files' clock pins come off the tree before it is built and
@@ -206,11 +222,12 @@ export RCX_RULES          = $(PLATFORM_DIR)/rcx_patterns.rules
 # A register that misses setup at SKEW_PERIOD by less than SKEW_SETUP_MARGIN
 # (ps) gets one buffer on its clock pin, if the paths that it launches leave
 # SKEW_DELAY and the hold of every path into it SKEW_HOLD_DELAY, each plus
-# its margin. The buffer's delay is taken as 15 ps at SS and 10 ps at FF. On
-# the first layout of the frozen RTL, 89 such buffers took setup at 704.2 ps
-# from -5.9 to +0.7 ps with hold unchanged. What is left gets one round of
-# repair on the extracted wires.
-export SKEW_PERIOD       = 704.2
+# its margin. The buffer's delay is taken as 15 ps at SS and 10 ps at FF.
+# What is left gets one round of repair on the extracted wires. The period
+# is the ECO revision's: these buffers are the last level of the tree that
+# the ECO revision keeps, and the base's own repair is not counted in the
+# ECO revision's 4% of changed instances.
+export SKEW_PERIOD       = 675.7
 export SKEW_SETUP_MARGIN = 3
 export SKEW_HOLD_MARGIN  = 5
 export SKEW_DELAY        = 15
