@@ -324,6 +324,68 @@ floorplan and stitched by location after global placement, with at most
 the first stage of a synchronizer. The functional state after a scan shift
 is undefined, and both resets are required before functional use.
 
+6.5 Clock tree
+--------------
+
+``core_clk`` enters at the middle of the south edge (x = 86.7 um) and feeds
+one tree. Its registers fall into 170 clock-gated groups, one a unit stage
+(the symbol, base, candidate, selection, tap and output stages, and the
+coefficient and adaptation loads), and a few hundred free-running ones. A
+stage's registers spread over most of the die (the base stage's 2,208 over
+116 by 200 um), so a single gate a stage would part the launch and capture
+clocks of every path between two stages near the root.
+
+Each stage's gate is therefore split into one gate a leaf cluster of at
+most 24 registers. The clusters are cut from the placed registers by
+halving at the median along the longer side, and each gate
+(``ICGx4_ASAP7_75t_SL``) is placed at its cluster's centre and drives its
+registers without a buffer. Every gate has the stage's enable and the
+scan enable, so the function is that of the single gate. The gates and the
+free-running registers are the sinks of one tree, which the tree builder
+builds from the pin with sinks clustered 30 at a time within 50 um, a
+``BUFx24_ASAP7_75t_SL`` at the root and ``BUFx16f_ASAP7_75t_SL`` elsewhere.
+Clock nets route on M4 to M7, and the tree's upper nets get the tree
+builder's double-spacing rule. The register files' clock pins are taken
+off before the tree is built and each gets a buffer of its own driven from
+one level above the nearest free-running leaf (section 8). The register
+port's clock ``reg_clk`` has 71 sinks on a tree of its own.
+
+The layout's last stage adds one buffer on the clock pin of a register that
+misses setup at the ECO period by less than 3 ps, where its launch and hold
+paths leave room (useful skew). These buffers belong to the tree that the
+ECO revision keeps unchanged.
+
+The table gives the targets of the tree at the SS corner with 5% OCV.
+
+=================================  ===========================================
+Item                               Target
+=================================  ===========================================
+Insertion delay (mean)             at most 330 ps
+Skew bound of the tree builder     20 ps
+Spread of all sinks                at most 45 ps
+Registers on port paths            within 30 ps of the mean arrival
+Clock pin slew at TT               at most 60 ps
+=================================  ===========================================
+
+The timer removes the clock reconvergence pessimism of the shared part of
+each path's launch and capture clocks. On the paths that bind at 675.7 ps
+the registers lie far apart, so they share only the upper levels of the
+tree and the derates of the rest remain. The table gives, for each group of
+the 100 worst paths at 675.7 ps after the tree (run t3), the clock drivers
+that launch and capture share out of those on each side, and the tree's
+cost, which is the launch latency less the capture latency less the
+pessimism removed.
+
+============================  =====  ===============  ==========  =========
+Launch to capture             Paths  Shared drivers   Pessimism   Cost (ps)
+                                                      removed
+============================  =====  ===============  ==========  =========
+Base sum to candidates        78     2.7 of 8.3       16.2        27.6
+Coefficient weight recursion  13     4.3 of 8.0       24.7        18.6
+Base sum to base sum          7      4.1 of 8.3       22.4        22.3
+Reflection sum to base sum    1      2.0 of 8.5       13.4        32.4
+============================  =====  ===============  ==========  =========
+
 7 Pipeline and loops
 ====================
 
