@@ -217,8 +217,16 @@ slvt: $(FLOW)/eco/$(DESIGN).def
 early: $(FLOW)/place/$(DESIGN).def
 	$(SIGNOFF_ENV) signoff run $(SIGNOFF) --early $< $(if $(EARLY_OUT),--out $(EARLY_OUT))
 
-picture: $(FLOW)/place/$(DESIGN).def
-	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
+# Pictures are drawn by OpenROAD without its window.
+PICTURE_ENV := QT_QPA_PLATFORM=offscreen
+PICTURE_RUN := openroad -no_init -threads $(THREADS) -exit
+
+# Floorplan picture of the final layout, or of PICTURE_DEF
+PICTURE_DEF ?= $(FLOW)/final/$(DESIGN).def
+picture: doc/figures/floorplan.png
+
+doc/figures/floorplan.png: $(PICTURE_DEF) flow/picture.tcl flow/config.mk
+	$(PICTURE_ENV) PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$@ $(PICTURE_RUN) flow/picture.tcl
 
 # Shift through every chain of the placed netlist with scan_en high.
 SCAN_SIM := $(FLOW)/scan_sim
@@ -260,7 +268,7 @@ FINAL      := $(FLOW)/final/$(DESIGN)
 # the flow's settings.
 VIEW_ENV := $(SIGNOFF_ENV) VIEWS_OUT=$(VIEWS) VIEWS_WORK=$(VIEWS_WORK)
 
-$(FINAL).gds $(FINAL).v: $(FINAL).odb
+$(FINAL).gds $(FINAL).v $(FINAL).def: $(FINAL).odb
 
 $(VIEWS)/inputs.sha: $(FINAL).odb $(FINAL).gds flow/views.tcl constraints/func.sdc constraints/shift.sdc flow/config.mk FORCE
 	$(call stamp,$(LIB_VTS) $(RCX_RULES))
