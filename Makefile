@@ -157,7 +157,7 @@ $(FLOW)/final/$(DESIGN).odb: $(FLOW)/final/inputs.sha
 # Checks
 # ------------------------------------------------------------------------------
 
-.PHONY: bench equiv equiv_routed gate xcheck check slvt early picture scan_sim derate feeds ci versions
+.PHONY: bench equiv equiv_routed gate xcheck check slvt early picture eco_picture scan_sim derate feeds ci versions
 
 # The RTL instantiates kit cells (clock gates), whose models are copied
 # under build/ at run time.
@@ -227,6 +227,14 @@ picture: doc/figures/floorplan.png
 
 doc/figures/floorplan.png: $(PICTURE_DEF) flow/picture.tcl flow/config.mk
 	$(PICTURE_ENV) PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$@ $(PICTURE_RUN) flow/picture.tcl
+
+# Cells added, resized and moved between two layouts of the design
+ECO_PICTURE ?= doc/figures/eco_changes.png
+eco_picture: $(ECO_PICTURE)
+
+$(ECO_PICTURE): $(BASE_DEF) $(ECO_DEF) scripts/eco_picture.tcl flow/config.mk
+	@if [ -z "$(BASE_DEF)" ] || [ -z "$(ECO_DEF)" ]; then echo "eco_picture: give BASE_DEF and ECO_DEF"; exit 1; fi
+	$(PICTURE_ENV) BASE_DEF=$(BASE_DEF) ECO_DEF=$(ECO_DEF) PICTURE_PNG=$@ $(PICTURE_RUN) scripts/eco_picture.tcl
 
 # Shift through every chain of the placed netlist with scan_en high.
 SCAN_SIM := $(FLOW)/scan_sim
