@@ -157,7 +157,7 @@ $(FLOW)/final/$(DESIGN).odb: $(FLOW)/final/inputs.sha
 # Checks
 # ------------------------------------------------------------------------------
 
-.PHONY: bench equiv equiv_routed gate xcheck check slvt early picture scan_sim derate feeds ci versions
+.PHONY: bench equiv equiv_routed gate xcheck check slvt early picture eco_picture scan_sim derate feeds ci versions
 
 # The RTL instantiates kit cells (clock gates), whose models are copied
 # under build/ at run time.
@@ -217,8 +217,24 @@ slvt: $(FLOW)/eco/$(DESIGN).def
 early: $(FLOW)/place/$(DESIGN).def
 	$(SIGNOFF_ENV) signoff run $(SIGNOFF) --early $< $(if $(EARLY_OUT),--out $(EARLY_OUT))
 
-picture: $(FLOW)/place/$(DESIGN).def
-	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
+# Pictures are drawn by OpenROAD without its window.
+PICTURE_ENV := QT_QPA_PLATFORM=offscreen
+PICTURE_RUN := openroad -no_init -threads $(THREADS) -exit
+
+# Floorplan picture of the final layout, or of PICTURE_DEF
+PICTURE_DEF ?= $(FLOW)/final/$(DESIGN).def
+picture: doc/figures/floorplan.png
+
+doc/figures/floorplan.png: $(PICTURE_DEF) flow/picture.tcl flow/config.mk
+	$(PICTURE_ENV) PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$@ $(PICTURE_RUN) flow/picture.tcl
+
+# Cells added, resized and moved between two layouts of the design
+ECO_PICTURE ?= doc/figures/eco_changes.png
+eco_picture: $(ECO_PICTURE)
+
+$(ECO_PICTURE): $(BASE_DEF) $(ECO_DEF) scripts/eco_picture.tcl flow/config.mk
+	@if [ -z "$(BASE_DEF)" ] || [ -z "$(ECO_DEF)" ]; then echo "eco_picture: give BASE_DEF and ECO_DEF"; exit 1; fi
+	$(PICTURE_ENV) BASE_DEF=$(BASE_DEF) ECO_DEF=$(ECO_DEF) PICTURE_PNG=$@ $(PICTURE_RUN) scripts/eco_picture.tcl
 
 # Shift through every chain of the placed netlist with scan_en high.
 SCAN_SIM := $(FLOW)/scan_sim
@@ -260,7 +276,7 @@ FINAL      := $(FLOW)/final/$(DESIGN)
 # the flow's settings.
 VIEW_ENV := $(SIGNOFF_ENV) VIEWS_OUT=$(VIEWS) VIEWS_WORK=$(VIEWS_WORK)
 
-$(FINAL).gds $(FINAL).v: $(FINAL).odb
+$(FINAL).gds $(FINAL).v $(FINAL).def: $(FINAL).odb
 
 $(VIEWS)/inputs.sha: $(FINAL).odb $(FINAL).gds flow/views.tcl constraints/func.sdc constraints/shift.sdc flow/config.mk FORCE
 	$(call stamp,$(LIB_VTS) $(RCX_RULES))
