@@ -157,7 +157,7 @@ $(FLOW)/final/$(DESIGN).odb: $(FLOW)/final/inputs.sha
 # Checks
 # ------------------------------------------------------------------------------
 
-.PHONY: bench equiv equiv_routed gate xcheck check slvt early picture scan_sim derate feeds ci versions
+.PHONY: bench equiv equiv_routed gate xcheck gatecheck check slvt early picture scan_sim derate feeds ci versions
 
 # The RTL instantiates kit cells (clock gates), whose models are copied
 # under build/ at run time.
@@ -207,6 +207,16 @@ xcheck: $(CELL_MODELS)/files.f
 	@mkdir -p $(FLOW)
 	$(call SIMULATE,reset_xcheck_tb,$(call SIMULATE_LIST,$<) $(MACRO_MODELS) $(RTL) tests/reset_xcheck_tb.sv,) 2>&1 | tee $(FLOW)/xcheck.log
 	grep -q '^XCHECK PASS' $(FLOW)/xcheck.log
+
+# The clock gate rules of the design specification (section 6.3) at every
+# clock gate cell, through a checker bound into the cell: each enable high
+# while the synchronized core reset is, and at most one gate open in an idle
+# cycle. Sign-off's bench may not reach inside the design, so this check
+# stands beside it.
+gatecheck: $(CELL_MODELS)/files.f
+	@mkdir -p $(FLOW)
+	$(call SIMULATE,clock_gate_tb,$(call SIMULATE_LIST,$<) $(MACRO_MODELS) $(RTL) tests/clock_gate_tb.sv,) 2>&1 | tee $(FLOW)/gatecheck.log
+	grep -q '^GATECHECK PASS' $(FLOW)/gatecheck.log
 
 check: $(FLOW)/place/$(DESIGN).def
 	python3 scripts/check_floorplan.py --def $< --report $(FLOW)/place/check.rpt

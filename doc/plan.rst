@@ -313,6 +313,13 @@ aligner words and the delay lines' data are not reset. No output depends on
 them until a valid block has passed, because every stage is loaded only
 with its valid bit and the taps are masked until block 64.
 
+A clock gate opens only for a load of its registers (a block, gap blocks
+included, in its stage, a register access, an error word or a step of
+adaptation) and in every cycle of the synchronized core reset (section
+6.2). Out of reset and before the first block, while no register access or
+error word comes in, only the error delay line is clocked, at the one slot
+that the cycle writes, so at most one clock gate is open in such a cycle.
+
 6.4 Modes
 ---------
 

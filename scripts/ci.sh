@@ -37,6 +37,9 @@ step function signoff run signoff/thp_tributary.toml --only "${CI_FUNCTION_CHECK
 # Four-state reset check
 step xcheck make xcheck
 
+# Clock gate rules at every clock gate cell
+step gatecheck make gatecheck
+
 # Flow at full size through detailed routing and the timing ECO
 step flow make eco
 
