@@ -71,7 +71,9 @@ figure in the plan.
        the four-state reset check ``tests/reset_xcheck_tb.sv``
        (``make xcheck``, in CI): from an all-unknown start, no ``dac_`` or
        ``reg_`` output is unknown after both resets and after each alone
-       in mid-traffic, at their minimum lengths.
+       in mid-traffic, at their minimum lengths. The clock gate check
+       ``tests/clock_gate_tb.sv`` (``make gatecheck``, in CI) reads every
+       gate's enable while the synchronized core reset is high (run m3).
    * - L2
      - After a delay change the aligner's older word belongs to the old
        delay (448 to 1000 gives x[n - 456] on lanes 0 to 7).

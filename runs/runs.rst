@@ -33,8 +33,8 @@ r5   sign-off       4        +17.3            0              +9.5       0       
 Synthesis slack (s1) is the tool's own figure with ideal clocks and no
 repair, at eight taps. From run t1 on, the RTL has gap blocks and refused
 commits and is frozen, and the outline is 172.8 by 276.48 um; run t1 gives
-the flow's figures after its ECO stage, and run m2 (bench, coverage and
-mutants only) has no row. Run r1 gives the flow's figures on extracted
+the flow's figures after its ECO stage, and runs m2 and m3 (bench,
+coverage and mutants only; m3 with the new clock gate check) have no row. Run r1 gives the flow's figures on extracted
 routed wires (hold is after repair), and run r2 the sign-off command's,
 where DRC is the kit's deck. Run r3 gives the flow's figures after the ECO
 stage; sign-off's setup and hold items passed there, but its slack figures
