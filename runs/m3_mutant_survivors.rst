@@ -93,7 +93,8 @@ four-state reset check, and does not count for sign-off's mutant figures.
        the gate ``sum_valid | rst``) take the reset. No other register
        differs once a reset lasts two ``core_clk`` edges; a one-cycle
        reset pulse is the only input that shows it, against the minimum of
-       48 cycles.
+       48 cycles. Even inside, the mutant keeps the specification's rule:
+       the reset still clears ``sum_valid``, one edge later.
      - not caught (argued, and shown with a one-cycle reset)
    * - 100
      - ``~xfer_req`` dropped from the register port's accept
@@ -102,7 +103,8 @@ four-state reset check, and does not count for sign-off's mutant figures.
        ``reg_addr`` and ``reg_wdata`` until ``reg_ack`` or the register
        reset, and keeps ``reg_req`` low during that reset, so the reloads
        write the same values. Only a master that changes the fields while
-       it waits shows it.
+       it waits shows it; no rule of the specification says when the port
+       samples them.
      - not caught (argued, and shown with an illegal master)
    * - 110
      - ``u_candidates.valid_second`` stuck at 1
