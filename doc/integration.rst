@@ -1,0 +1,505 @@
+==================================
+thp_tributary: integration notes
+==================================
+
+1 Block
+=======
+
+``thp_tributary`` is hardened once as a flat block of 172.8 by 276.48 um
+and is placed four times on the chip, for the XI, XQ, YI and YQ
+tributaries. The base revision runs ``core_clk`` at 704.2 ps (1.42 GHz) and
+the ECO revision at 675.7 ps (1.48 GHz). The two revisions have the same
+outline, pins and clock tree, so one floorplan of the chip serves both
+(section 9).
+
+The figures in these notes are those of the signed-off base revision. Run
+r4 built it from a clean checkout and wrote the hand-off views, the clock
+report and the list of scan chains. Run r5 is the whole sign-off run on
+the same build and ends in ``SIGNOFF PASS``. A base revision with a new
+clock tree and new straps over the register files is being built, and its
+runs will replace the figures of runs r4 and r5 in these notes. Each table
+names the run that its figures come from.
+
+The table lists the hand-off views that ``make views`` writes to
+``build/flow/views/``.
+
+==========================  ===================================================
+File                        Content
+==========================  ===================================================
+thp_tributary.lef           abstract with the signal pins and the M9 supply pins
+thp_tributary.gds           layout, with the 16 register files as empty cells
+thp_tributary.v             netlist without physical cells
+thp_tributary_physical.v    netlist with supplies and physical cells
+thp_tributary_ss.lib        timing model at SS, functional mode
+thp_tributary_ff.lib        timing model at FF, functional mode
+thp_tributary_ss.spef       parasitics (the FF file is a copy, as the kit has
+                            one set of RC rules)
+thp_tributary_func.sdc      functional constraints, resolved on the built tree
+thp_tributary_shift.sdc     scan shift constraints, resolved on the built tree
+thp_tributary_pins.txt      each pin's edge, layer and position
+==========================  ===================================================
+
+The register file ``fakeregfile_64x64`` has no layout in the kit. Its 16
+instances stay empty cells in the GDS, and the chip's GDS merge must allow
+them as the block's merge does.
+
+2 Clocks
+========
+
+2.1 Pins and trees
+------------------
+
+``core_clk`` and ``reg_clk`` are asynchronous to each other. Both enter on
+M5 near the middle of the south edge, ``core_clk`` at x = 86.700 um and
+``reg_clk`` at x = 85.884 um (run r4), and each feeds one tree of its own.
+The core tree reaches 18,107 registers and the register tree 71 (run r4).
+In the functional mode ``reg_clk`` has a period of 4.0 ns, and in the scan
+shift mode both clocks run at 10 ns (design specification, section 6.1).
+
+2.2 Insertion delay
+-------------------
+
+Sign-off takes the mean clock arrival at the block's registers as the
+insertion delay. It counts from the input of the ``BUFx2_ASAP7_75t_L``
+that the constraints place on each input, the clock ports included. The
+port budgets of section 3 count from this mean, and the top balances the
+clocks of its registers at the four instances' ports against it. The
+table gives the mean arrival in ps at each corner.
+
+==========  ======  ======  ======  ====
+Clock       SS      TT      FF      Run
+==========  ======  ======  ======  ====
+core_clk    342.5   262.7   219.0   r5
+reg_clk     79.1    59.1    48.3    r5
+==========  ======  ======  ======  ====
+
+The clock report gives the spread of the register sinks at SS and FF, with
+the same driver. It has no TT figures. The table gives its figures in ps.
+
+==========  ======  ======  ======  ======  ======  ====
+Clock       Corner  Min     Mean    Max     Spread  Run
+==========  ======  ======  ======  ======  ======  ====
+core_clk    SS      325.0   339.7   363.9   38.8    r4
+core_clk    FF      207.4   216.5   230.9   23.5    r4
+reg_clk     SS      78.5    79.6    80.2    1.7     r4
+reg_clk     FF      47.6    48.5    49.0    1.4     r4
+==========  ======  ======  ======  ======  ======  ====
+
+The report's mean lies within 3 ps of sign-off's at SS and FF, and the
+port budgets count from sign-off's. The worst clock pin slew at TT is
+23.7 ps against a limit of 60 ps (run r5).
+
+2.3 Latency in the timing models
+--------------------------------
+
+The timing models are written with propagated clocks, so each setup,
+hold and clock-to-output arc already holds the block's tree and counts
+from the edge at the block's clock pin. The top must not add the block's
+insertion delay to the instance's clock pins again. For balancing, each
+model gives the least and the greatest clock tree path of each clock.
+
+The models have no driver on their ports (section 8.1), so their tree
+paths count from the pin and read lower than the arrivals of section 2.2,
+which include the assumed buffer. The table gives the tree paths for a
+rising edge with a 20 ps transition at the pin, and the capacitance of the
+clock pin.
+
+==========  ======  ================  ================  ============  ====
+Clock       Model   Least path (ps)   Greatest path     Pin (fF)      Run
+                                      (ps)
+==========  ======  ================  ================  ============  ====
+core_clk    SS      301.1             351.4             5.47          r4
+core_clk    FF      197.3             227.3             5.72          r4
+reg_clk     SS      59.9              63.8              5.43          r4
+reg_clk     FF      40.6              43.3              5.68          r4
+==========  ======  ================  ================  ============  ====
+
+3 Ports and budgets
+===================
+
+3.1 Budgets
+-----------
+
+A port's budget is its input or output delay, counted from the mean clock
+arrival at the block's port registers (section 2.2). At the top it is the
+time left between the edge at those registers and the block's pin. The
+minimum delay is zero on all budgeted ports (section 3.4). The table
+gives the budgets in the functional mode at the period of each revision,
+and in the scan shift mode. The base figures are those of the resolved
+hand-off constraints of run r4, and the ECO figures follow from the same
+shares (interface specification, section 1).
+
+=================================  ========  =======  =====  =========  ======  ======
+Ports                              Clock     Dir      Share  Base       ECO     Shift
+=================================  ========  =======  =====  =========  ======  ======
+``sym_*``                          core_clk  in       40%    281.7 ps   270 ps  4.0 ns
+``err_*``                          core_clk  in       55%    387.3 ps   372 ps  4.0 ns
+``dac_*``                          core_clk  out      45%    316.9 ps   304 ps  4.0 ns
+``reg_*``                          reg_clk   in, out  n/a    2.0 ns     2.0 ns  4.0 ns
+``scan_in``, ``scan_out`` 0 to 62  core_clk  in, out  40%    281.7 ps   270 ps  4.0 ns
+``scan_in``, ``scan_out`` 63       reg_clk   in, out  40%    1.6 ns     1.6 ns  4.0 ns
+=================================  ========  =======  =====  =========  ======  ======
+
+In the shift mode every port has 40% of the 10 ns period, counted from the
+mean arrival of the clock in the table. The resets have no budget, because
+they are asynchronous (section 6.1), and neither has ``scan_en``, which is
+held constant in each mode (section 7.2).
+
+In the resolved constraints the mean arrival is carried by a reference
+register that sits at it, ``u_base.q_rows[1682]`` for ``core_clk`` and
+``u_regs.xfer_wdata[0]`` for ``reg_clk`` (run r4).
+
+3.2 Drivers and loads
+---------------------
+
+The block was timed with a ``BUFx2_ASAP7_75t_L`` driving each input, the
+clock ports included, 12 fF on each ``dac_*`` output and 4 fF on
+``reg_ack``, ``reg_rdata`` and ``scan_out``. The DAC outputs carry the
+larger load because the serializer sits across the PLL. Inside the block
+each switching input has a ``BUFx2_ASAP7_75t_L`` beside its pin. The data
+inputs present at most 2.3 fF at SS, and ``err_sign[20]`` 6.1 fF (run r4).
+A weaker driver or a larger
+load than assumed uses up budget, and the timing models take the top's own
+drivers and loads (section 8.1).
+
+3.3 Port registers
+------------------
+
+The port registers are those that a budgeted port reaches with no other
+register between. There are 453 on ``core_clk`` and 68 on ``reg_clk``
+(run r5). Each interface's registers sit in the unit that the table
+names, on the side of its pins (design specification, section 9).
+
+=============  ======================================  ==============================
+Ports          Unit                                    Position
+=============  ======================================  ==============================
+``sym_*``      symbol input (``u_input``)              west, along the lanes
+``dac_*``      output stage (``u_output``)             east, below the keep-out
+``err_*``      adaptation (``u_adapt``)                north, west of the keep-out
+``reg_*``      register port (``u_regs``)              south-west
+``scan_*``     first and last flip-flop of each chain  stitched by location
+=============  ======================================  ==============================
+
+``err_valid`` also reaches the enable of the adaptation's clock gate
+(``u_adapt.u_gate_word``), which is the block's worst setup path at TT
+and FF (section 3.4).
+
+The tree holds the port registers close to the mean arrival, so that the
+budgets hold at each register. The table gives the farthest port register
+from the mean at each corner, against sign-off's limit of 5% of the period
+or 30 ps, whichever is more.
+
+==========  ======  =========  ===============  ==========  ====
+Clock       Corner  Registers  From mean (ps)   Limit (ps)  Run
+==========  ======  =========  ===============  ==========  ====
+core_clk    SS      453        15.9             35.2        r5
+core_clk    TT      453        12.3             35.2        r5
+core_clk    FF      453        14.7             35.2        r5
+reg_clk     SS      68         0.8              200         r5
+reg_clk     TT      68         0.9              200         r5
+reg_clk     FF      68         0.9              200         r5
+==========  ======  =========  ===============  ==========  ====
+
+3.4 Hold at the ports
+---------------------
+
+Sign-off times the budgeted ports with a minimum delay of zero from the
+mean arrival. An input must therefore not change before the mean arrival
+at the block's port registers of the edge that launches it. A launching
+register at the top that is balanced to that mean meets this with its
+clock-to-output and wire delay in hand. An output changes no earlier than
+the mean arrival plus the 8 ps hold uncertainty and the output hold slack
+in the table. That slack is the margin that the top's capturing registers
+may take for their own hold and their skew to the block's mean.
+
+==================================  =======  =======  =======  ====
+Slack (ps)                          SS       TT       FF       Run
+==================================  =======  =======  =======  ====
+Setup, worst path                   17.3     102.9    137.2    r5
+Hold, worst path                    26.1     15.1     9.5      r5
+Output setup, worst output          74.5     166.7    218.6    r5
+Output hold, worst output           88.1     62.1     45.7     r5
+==================================  =======  =======  =======  ====
+
+The worst setup path at TT and FF starts at ``err_valid``, and at SS it
+lies inside the block. The worst hold path lies inside the block, on a
+scan path of the output stage. The worst output setup is on
+``dac_sample[23]`` at all three corners, and the worst output hold is on
+``dac_sample[84]`` at SS and TT and on ``reg_rdata[24]`` at FF.
+
+At the top the ports are timed with the models, whose windows count from
+the edge at the block's clock pin. The table gives the greatest setup and
+hold of each group of inputs, with a 20 ps transition on the clock and
+the data pins. A negative setup lets the data arrive after the edge, and a
+negative hold lets it change before the edge.
+
+===============================  ========  ========  ========  ========  ====
+Inputs                           SS setup  SS hold   FF setup  FF hold   Run
+===============================  ========  ========  ========  ========  ====
+``sym_valid``, ``sym_level``     -4.2      210.4     -27.0     157.1     r4
+``err_valid``, ``err_sign``      -94.8     226.7     -68.7     153.9     r4
+``reg_*`` inputs                 433.7     3.7       193.8     13.0      r4
+``scan_in`` 0 to 62              -65.8     217.3     -83.1     159.5     r4
+``scan_in`` 63                   178.4     -95.9     83.2      -47.9     r4
+===============================  ========  ========  ========  ========  ====
+
+The next table gives the earliest and the latest clock-to-output of each
+group of outputs, with a 20 ps transition on the clock pin, 12 fF on
+``dac_*`` and 4 fF on the others.
+
+===============================  ========  ========  ========  ========  ====
+Outputs                          SS early  SS late   FF early  FF late   Run
+===============================  ========  ========  ========  ========  ====
+``dac_valid``, ``dac_sample``    397.6     585.1     250.4     345.0     r4
+``reg_ack``, ``reg_rdata``       170.9     223.6     94.7      115.7     r4
+``scan_out`` 0 to 62             437.1     600.0     263.4     343.6     r4
+``scan_out`` 63                  275.7     292.4     145.4     151.6     r4
+===============================  ========  ========  ========  ========  ====
+
+4 Outline, keep-out and pins
+============================
+
+4.1 Outline and keep-out
+------------------------
+
+The outline is 172.8 by 276.48 um (47,776 um2). The PLL keep-out is a
+square at the northeast corner whose side is a fifth of the height
+(55.296 um), from x = 117.504 um and y = 221.184 um to the corner. It
+holds no cells of the block and no routing on M1 to M5. The M5 blockage
+reaches 0.12 um further west and south (from x = 117.384 um and
+y = 221.064 um), so that no M5 strap end of the block comes near the
+square. Layers M6 to M9 are not kept out, and the block's supply straps on
+M6 to M9 cross the square. These are the blockages of run r4's final
+layout.
+
+4.2 Pins
+--------
+
+Each signal pin is a shape 0.024 um wide reaching 0.084 um into the
+outline. Pins on the west and east edges are on M4, those on the north and
+south edges on M5. The table gives the pin edges of run r4, and the pin
+list gives each pin's position.
+
+=======================================  ====  =====  =====  =====================
+Ports                                    Pins  Edge   Layer  Span (um)
+=======================================  ====  =====  =====  =====================
+``sym_valid``, ``sym_level``             65    west   M4     y 4.236 to 272.220
+``dac_valid``, ``dac_sample``            257   east   M4     y 2.604 to 218.748
+``err_valid``, ``err_sign``              33    north  M5     x 3.900 to 113.772
+``reg_*`` (register port)                83    south  M5     x 2.652 to 83.916
+clocks and resets                        4     south  M5     x 84.924 to 87.372
+``scan_en``, ``scan_in``, ``scan_out``   129   south  M5     x 87.996 to 170.316
+=======================================  ====  =====  =====  =====================
+
+The DAC pins end below the keep-out and the error pins west of it, so no
+pin of the block faces the square.
+
+5 Power grid
+============
+
+5.1 Mesh and feed points
+------------------------
+
+The block's grid ends in a mesh on M8 and M9, with one VDD and one VSS
+strap in each pitch. The top connects to it on M9, whose straps are the
+supply pins of the abstract. The table gives the mesh as built in run r4.
+
+=====  ==========  ==========  ==========  ===========  ==============================
+Layer  Direction   Width (um)  Pitch (um)  Offset (um)  Straps
+=====  ==========  ==========  ==========  ===========  ==============================
+M8     horizontal  1.6         10.8        6.0          across the core
+M9     vertical    1.6         10.8        6.0          15 VDD and 16 VSS, y 2.151 to
+                                                        274.329 um
+=====  ==========  ==========  ==========  ===========  ==============================
+
+The block's static drop was computed with ideal supplies at feed points
+that stand for the top's grid. There is one point every 21.6 um along each
+M9 strap, from y = 12.951 um, and none inside the keep-out, which gives 180
+points on VDD and 193 on VSS (run r5). The points are listed in the
+sign-off configuration's feed file, ``signoff/thp_tributary.feeds.toml``.
+The top's grid must join each M9 strap at these points, or more densely,
+for the block's figures to hold.
+
+5.2 Static drop
+---------------
+
+The limit is 3% of the 0.70 V supply on each rail, from the chip's supply
+to the block's cells. Drops through the levels add, so the block's drop
+below the feed points and the top's drop down to them share the 3%. The
+table gives the drop that the block takes and what remains for the top.
+
+=====  ============  =======================================  ============  ====
+Rail   Block         Worst point                              Left for top  Run
+=====  ============  =======================================  ============  ====
+VDD    2.54%         ``taps[0].u_tap.rows[3].u_ram.u_macro``  0.46%         r5
+       (17.8 mV)                                              (3.2 mV)
+VSS    2.98%         ``taps[2].u_tap.rows[3].u_ram.u_macro``  0.02%         r5
+       (20.9 mV)                                              (0.1 mV)
+=====  ============  =======================================  ============  ====
+
+The drop is static, at the 228.1 mW that the workload test draws at TT,
+with each register file counted at 1.5 mW (run r5). Four instances draw
+912.3 mW at that activity. On VSS the block uses nearly the whole limit,
+which leaves the top 0.1 mV between the chip's supply and the feed points.
+Both worst points lie on the top row of register files. The next base
+revision adds straps over the register files, and its run will give the
+new share.
+
+6 Resets and register port
+==========================
+
+6.1 Resets
+----------
+
+Both resets are active low and asynchronous at the pin, and each enters a
+two-flop synchronizer of its own clock. The constraints bound only the
+wire from each reset pin to the synchronizer's first stage, to one core
+period, so the top need not time the release to either clock. The table
+gives what the top must keep.
+
+========================================  ===============================  ================================
+Rule                                      Requirement                      Reference
+========================================  ===============================  ================================
+``core_rst_n`` low                        at least 48 ``core_clk`` cycles  interface specification, 5
+``reg_rst_n`` low                         at least 8 ``reg_clk`` cycles    interface specification, 5
+``sym_valid`` after ``core_rst_n`` rises  low at the first four rising     interface specification, 5
+                                          edges of ``core_clk``
+``reg_req`` while ``reg_rst_n`` is low    low                              interface specification, 4
+Functional use after a scan shift         both resets                      design specification, 6.4
+========================================  ===============================  ================================
+
+Each reset may be asserted alone. A core reset returns the coefficients
+and registers to their reset values, and a register access waits until the
+core leaves reset. A register reset clears the register port and cancels
+an access still waiting for its acknowledge, without disturbing the core
+or its traffic (design specification, section 6.2, and interface
+specification, section 4.1).
+
+The four instances count blocks from the first block after a core reset
+(design specification, section 5.1). For one commit to apply to the same
+block in all four, the mapper must send their first blocks in the same
+core cycle, with the rule on ``sym_valid`` kept in each.
+
+6.2 Register port
+-----------------
+
+The register port is a request and acknowledge handshake on ``reg_clk``
+(interface specification, section 4). The master on the top must do the
+following.
+
+1. Drive ``reg_addr``, ``reg_write`` and ``reg_wdata``, raise ``reg_req``,
+   and hold all four until it samples ``reg_ack`` high.
+2. Take the read data from ``reg_rdata`` in the cycle in which ``reg_ack``
+   is high. ``reg_ack`` is high for one cycle, and ``reg_rdata`` holds the
+   data until the next acknowledge.
+3. Drop ``reg_req`` after the acknowledge unless another access follows. A
+   request still high at the second edge after the one that raised
+   ``reg_ack`` is a new request.
+4. Allow 12 ``reg_clk`` cycles from acceptance to acknowledge while the
+   core is out of reset, and longer across a core reset.
+5. After a register reset that cancelled an access, request again once
+   ``reg_rst_n`` is high.
+
+The block reads ``err_sign`` bits 4, 12, 20 and 28 and ``reg_wdata`` bits
+15 to 0 only. The other bits are pins with no logic behind them.
+
+7 Scan
+======
+
+7.1 Chains
+----------
+
+The block has 64 mux-scan chains, each of one clock. Chain n runs from
+``scan_in[n]`` to ``scan_out[n]``. The table gives the chains of run r4's
+final layout, whose order the flow writes to
+``build/flow/final/scan_chains.tsv``.
+
+==========  ========================  ==============  =========================
+Chains      Ports                     Clock           Flip-flops a chain
+==========  ========================  ==============  =========================
+0 to 62     ``scan_in[62:0]``,        ``core_clk``,   287 (37 chains) or 288
+            ``scan_out[62:0]``        rising edge     (26 chains)
+63          ``scan_in[63]``,          ``reg_clk``,    71
+            ``scan_out[63]``          rising edge
+==========  ========================  ==============  =========================
+
+The chains hold 18,178 flip-flops, the longest 288. Each scan flip-flop
+stores the complement of its scan input, so a chain of odd length returns
+its data inverted. The scan shift test of run r4 passed through all 64
+chains of the final netlist with this rule.
+
+7.2 Scan enable
+---------------
+
+A shift runs with ``scan_en`` high and both clocks at a 10 ns period, with
+the budgets of section 3.1. ``scan_en`` selects the scan input of each
+scan flip-flop and enables each clock gate, so all gated clocks run in
+the shift. In functional use ``scan_en`` must be held low, as the
+functional constraints, sign-off and the proof of equivalence assume.
+
+``scan_en`` is a constant in both modes of the block's constraints, so its
+change between shift and capture is not timed in the block and has no
+arc in the models. The top must time it on the netlist with the hand-off
+parasitics, or change it only while both clocks are stopped. A capture
+with ``scan_en`` low is timed as the functional mode.
+
+8 Timing models and abstract
+============================
+
+8.1 Timing models
+-----------------
+
+There is one Liberty model a corner, SS and FF, and each must be read at
+its own corner only. Each was written in a session with that corner
+alone, because with both corners loaded the fast model took the slow
+corner's least period. There is no TT model. The SS model gives
+``core_clk`` a least period of 704.2 ps (run r4), so the base models serve
+the base period only.
+
+The models are of the functional mode, with ``scan_en`` held low. The
+shift mode has no model, and the top times it on the netlist with the
+parasitics and the hand-off shift constraints.
+
+The models were written from the functional constraints without their
+driving cell, since a driver on a clock port would go into every arc of
+the model. The top therefore times its drivers into the models' pin
+capacitances, and the clock latency of each model starts at the block's
+pin (section 2.3). Paths through the register files rest on the kit's
+typical view and are estimates.
+
+8.2 Abstract
+------------
+
+The abstract is a ``CLASS BLOCK`` macro of 172.8 by 276.48 um with the
+signal pins of section 4.2 and the M9 straps of section 5.1 as its VDD
+and VSS pins. It obstructs M1 to M9 and the threshold-voltage layers over
+the whole outline, the keep-out included. The top therefore routes nothing
+over the block and places nothing inside its outline. The abstract does
+not open the keep-out, whose free layers (M1 to M5) are those of section
+4.1.
+
+9 Revisions
+===========
+
+The ECO revision differs from the base only by timing ECO rounds of
+sizing and buffering on data paths. The table gives what changes between
+the two revisions and what stays.
+
+===============================  ================================================
+Item                             ECO revision against the base
+===============================  ================================================
+``core_clk`` period              675.7 ps (1.48 GHz) against 704.2 ps (1.42 GHz)
+Functional constraints           the core period, and with it the budgets of
+                                 section 3.1
+Timing models                    new models at SS and FF
+Netlist                          sizing and buffering on data paths
+Layout                           at most 4% of instances changed
+``reg_clk`` and the shift mode   unchanged
+Outline, pins and abstract       identical
+Clock tree                       identical
+Function                         identical
+===============================  ================================================
+
+The ECO revision is not built yet. Its insertion delays, port slack,
+static drop and timing models come with its run. A chip that runs at
+1.48 GHz must meet the ECO budgets of section 3.1.
