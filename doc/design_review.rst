@@ -320,8 +320,9 @@ the run that covers it.
        could move a clock cell, routing could reroute a leaf net, and a
        resized register changes its leaf's load.
      - serious
-     - The ECO rounds keep every clock cell in place and every clock net as
-       routed, and add, remove or resize no cell on a clock net. The ECO
+     - The ECO rounds keep every clock buffer and gate as it is and in
+       place, and every clock net as routed. A register may take another
+       size or Vt, whose small change of load sign-off times. The ECO
        configuration's ``frozen`` check keeps the clock tree (cells, places
        and sinks).
      - The ECO revision's sign-off ``frozen`` check.

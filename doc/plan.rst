@@ -371,8 +371,10 @@ misses setup at the ECO period by less than 3 ps, where the paths that it
 launches keep 18 ps of setup slack at SS and the paths into it 15 ps of
 hold slack at FF in the functional mode (useful skew). Shift-mode hold is
 left to sign-off. These buffers, the gates and the tree are frozen with the
-netlist. The ECO rounds keep every clock cell in place and every clock net
-as routed, and may not add, remove or resize a cell on a clock net.
+netlist. The ECO rounds keep every clock buffer and gate as it is and in
+place, and every clock net as routed. A register may take another size or
+Vt, which changes the load on its leaf net by a fraction of a femtofarad;
+sign-off times the result.
 
 The table gives the targets of the tree and the figures of the routed base
 (run r6, extracted, after the last stage).
