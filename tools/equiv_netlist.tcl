@@ -6,7 +6,8 @@
 # Run from the project root: gatesyn tools/equiv_netlist.tcl. EQUIV_NETLIST
 # names the netlist, EQUIV_OUT the folder of the job, whose parent is the
 # prover's working folder. EQUIV_REMOVED lists output ports taken off both
-# sides and EQUIV_HELD the inputs held, as NAME=VALUE.
+# sides and EQUIV_HELD the inputs held, as NAME=VALUE. EQUIV_CLONED_GATES=1
+# lets registers of one gate in the RTL hang on copies of that gate.
 
 proc setting {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
@@ -19,6 +20,7 @@ set out_dir     [setting EQUIV_OUT     build/flow/equiv_routed]
 set hints       [setting EQUIV_HINTS   build/flow/synth/stages]
 set removed     [setting EQUIV_REMOVED ""]
 set held        [setting EQUIV_HELD    ""]
+set cloned      [setting EQUIV_CLONED_GATES 0]
 set threads     [setting THREADS       4]
 set lib_dir     $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
@@ -126,6 +128,7 @@ puts $channel "coarse_cells: true"
 puts $channel "clock: \[[join [lmap clock $clocks { format '%s' $clock }] {, }]\]"
 puts $channel "control_rule: off"
 if {[llength $held]} { puts $channel "constants: {$constants}" }
+if {$cloned} { puts $channel "cloned_gates: allow" }
 if {[file isdirectory $hints]} { puts $channel "hints: \['[below_work $hints]'\]" }
 puts $channel "threads: $threads"
 puts $channel "budget_wall_s: 1200"
