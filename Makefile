@@ -35,9 +35,11 @@ MACRO_MODELS := tb/models/fakeregfile_64x64.v
 # Flow settings
 # ------------------------------------------------------------------------------
 
-# Synthesis and layout repair toward the ECO period. The signed-off SDC
-# gives the base period when read without CORE_CLK_PERIOD.
-ECO_PERIOD := 675.7
+# Periods of the two revisions. Synthesis and layout repair aim at the ECO
+# period, and the signed-off SDC gives the base period when read without
+# CORE_CLK_PERIOD.
+BASE_PERIOD := 704.2
+ECO_PERIOD  := 675.7
 
 FLOW_SETTINGS := ECO_PERIOD=$(ECO_PERIOD) MACRO_LATE_DERATE=$(MACRO_LATE_DERATE)
 LAYOUT_ENV    := CORE_CLK_PERIOD=$(ECO_PERIOD) MACRO_LATE_DERATE=$(MACRO_LATE_DERATE)
@@ -268,39 +270,88 @@ versions:
 
 .PHONY: views scan_sim_final clocks signoff
 
+# The ECO revision's final layout, on the same outline, pins and tree
+ECO_BUILD ?= build/eco_revision
+ECO_FINAL ?= $(ECO_BUILD)/final
+
 VIEWS      := $(FLOW)/views
 VIEWS_WORK := $(FLOW)/views_work
 FINAL      := $(FLOW)/final/$(DESIGN)
 
-# The views follow the signed-off constraints, so the SDC is read without
-# the flow's settings.
-VIEW_ENV := $(SIGNOFF_ENV) VIEWS_OUT=$(VIEWS) VIEWS_WORK=$(VIEWS_WORK)
-
 $(FINAL).gds $(FINAL).v $(FINAL).def: $(FINAL).odb
+$(ECO_FINAL)/$(DESIGN).gds: $(ECO_FINAL)/$(DESIGN).odb
 
-$(VIEWS)/inputs.sha: $(FINAL).odb $(FINAL).gds flow/views.tcl constraints/func.sdc constraints/shift.sdc flow/config.mk FORCE
-	$(call stamp,$(LIB_VTS) $(RCX_RULES))
+# Views of each revision
+VIEW_REVISIONS := base eco
+VIEW_MODES     := func shift
+VIEW_CORNERS   := ss ff
 
-$(VIEWS)/$(DESIGN).lef: $(VIEWS)/inputs.sha
-	@mkdir -p $(VIEWS_WORK)
-	$(VIEW_ENV) VIEW_STEP=layout $(LAYOUT) flow/views.tcl 2>&1 | tee $(VIEWS_WORK)/layout.log
+VIEW_FINAL_base    := $(FLOW)/final
+VIEW_OUT_base      := $(VIEWS)
+VIEW_WORK_base     := $(VIEWS_WORK)
+VIEW_PERIOD_base   := $(BASE_PERIOD)
+VIEW_SETTINGS_base :=
 
-$(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_physical.v $(VIEWS)/$(DESIGN)_pins.txt \
-$(VIEWS)/$(DESIGN)_ss.spef $(VIEWS)/$(DESIGN)_ff.spef: $(VIEWS)/$(DESIGN).lef
+VIEW_FINAL_eco     := $(ECO_FINAL)
+VIEW_OUT_eco       := $(ECO_BUILD)/views
+VIEW_WORK_eco      := $(ECO_BUILD)/views_work
+VIEW_PERIOD_eco    := $(ECO_PERIOD)
+VIEW_SETTINGS_eco  := CORE_CLK_PERIOD=$(ECO_PERIOD)
 
-# Each mode's SDC and each corner's timing model in a session of its own.
-$(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc: $(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN).lef
-	$(VIEW_ENV) VIEW_STEP=sdc VIEW_MODE=$* $(LAYOUT) flow/views.tcl 2>&1 | tee $(VIEWS_WORK)/sdc_$*.log
+# The views follow the signed-off constraints, so the SDC is read without
+# the flow's settings. The base revision takes the SDC's own period, and
+# the check holds it to BASE_PERIOD.
+view_env = $(SIGNOFF_ENV) $(VIEW_SETTINGS_$(1)) VIEW_REVISION=$(1) VIEW_CORE_PERIOD=$(VIEW_PERIOD_$(1)) \
+    VIEW_FINAL=$(VIEW_FINAL_$(1)) VIEWS_OUT=$(VIEW_OUT_$(1)) VIEWS_WORK=$(VIEW_WORK_$(1))
 
-$(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib: $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN).lef
-	$(VIEW_ENV) VIEW_STEP=model VIEW_CORNER=$* $(LAYOUT) flow/views.tcl 2>&1 | tee $(VIEWS_WORK)/model_$*.log
+view_models = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_OUT_$(1))/$(DESIGN)_$(1)_$(mode)_$(corner).lib))
+view_files  = $(addprefix $(VIEW_OUT_$(1))/$(DESIGN),.gds .lef .v _physical.v _pins.txt \
+    $(VIEW_CORNERS:%=_%.spef) $(VIEW_MODES:%=_%.sdc)) $(call view_models,$(1))
 
-VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v _physical.v _pins.txt \
-    _ss.spef _ff.spef _func.sdc _shift.sdc _ss.lib _ff.lib)
+# Each step of a revision has its own stamp and log in the work folder. The
+# later steps take the layout step's stamp for the database, which saves
+# hashing it again.
+# $(call view_rules,REVISION)
+define view_rules
+$(VIEW_WORK_$(1))/layout/inputs.sha: $(VIEW_FINAL_$(1))/$(DESIGN).odb $(VIEW_FINAL_$(1))/$(DESIGN).gds flow/views.tcl flow/config.mk FORCE
+	$$(call stamp,$(LIB_VTS) $(RCX_RULES))
 
-# The abstract and the models are read back in a fresh session.
-views: $(VIEW_FILES) scripts/check_views.tcl
-	$(VIEW_ENV) $(LAYOUT) scripts/check_views.tcl 2>&1 | tee $(VIEWS_WORK)/check.log
+$(VIEW_OUT_$(1))/$(DESIGN).lef: $(VIEW_WORK_$(1))/layout/inputs.sha
+	$(call view_env,$(1)) VIEW_STEP=layout $(LAYOUT) flow/views.tcl 2>&1 | tee $$(<D)/layout.log
+
+$(addprefix $(VIEW_OUT_$(1))/$(DESIGN),.gds .v _physical.v _pins.txt $(VIEW_CORNERS:%=_%.spef)): $(VIEW_OUT_$(1))/$(DESIGN).lef
+
+$(VIEW_MODES:%=$(VIEW_WORK_$(1))/sdc_%/inputs.sha): $(VIEW_WORK_$(1))/sdc_%/inputs.sha: \
+    $(VIEW_WORK_$(1))/layout/inputs.sha $(VIEW_CORNERS:%=$(VIEW_OUT_$(1))/$(DESIGN)_%.spef) constraints/%.sdc FORCE
+	$$(call stamp,$(LIB_VTS) $(VIEW_SETTINGS_$(1)))
+
+$(VIEW_MODES:%=$(VIEW_OUT_$(1))/$(DESIGN)_%.sdc): $(VIEW_OUT_$(1))/$(DESIGN)_%.sdc: $(VIEW_WORK_$(1))/sdc_%/inputs.sha
+	$(call view_env,$(1)) VIEW_STEP=sdc VIEW_MODE=$$* $(LAYOUT) flow/views.tcl 2>&1 | tee $$(<D)/sdc.log
+endef
+
+# $(call view_model_rules,REVISION,MODE,CORNER)
+define view_model_rules
+$(VIEW_WORK_$(1))/model_$(2)_$(3)/inputs.sha: $(VIEW_WORK_$(1))/layout/inputs.sha $(VIEW_OUT_$(1))/$(DESIGN)_$(3).spef constraints/$(2).sdc FORCE
+	$$(call stamp,$(LIB_VTS) $(VIEW_SETTINGS_$(1)))
+
+$(VIEW_OUT_$(1))/$(DESIGN)_$(1)_$(2)_$(3).lib: $(VIEW_WORK_$(1))/model_$(2)_$(3)/inputs.sha
+	$(call view_env,$(1)) VIEW_STEP=model VIEW_MODE=$(2) VIEW_CORNER=$(3) $(LAYOUT) flow/views.tcl 2>&1 | tee $$(<D)/model.log
+endef
+
+$(foreach revision,$(VIEW_REVISIONS),$(eval $(call view_rules,$(revision))) \
+    $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_model_rules,$(revision),$(mode),$(corner))))))
+
+# The abstract and both models of each revision and mode are read back in a
+# fresh session, and the two revisions' models compared. Every check runs,
+# and the target fails if any failed.
+views: $(foreach revision,$(VIEW_REVISIONS),$(call view_files,$(revision))) scripts/check_views.tcl scripts/compare_views.py
+	status=0; \
+	$(foreach revision,$(VIEW_REVISIONS),$(foreach mode,$(VIEW_MODES),\
+	    $(call view_env,$(revision)) VIEW_MODE=$(mode) $(LAYOUT) scripts/check_views.tcl 2>&1 \
+	    | tee $(VIEW_WORK_$(revision))/check_$(mode).log || status=1;)) \
+	python3 scripts/compare_views.py --base $(VIEW_WORK_base) --eco $(VIEW_WORK_eco) \
+	    --modes $(VIEW_MODES) 2>&1 | tee $(VIEW_WORK_eco)/compare.log || status=1; \
+	exit $$status
 
 # Shift through every chain of the final netlist, in the order traced on the
 # final database.

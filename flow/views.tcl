@@ -4,12 +4,15 @@
 # ------------------------------------------------------------------------------
 
 # VIEW_STEP picks the session: layout, sdc (with VIEW_MODE) or model (with
-# VIEW_CORNER).
+# VIEW_MODE and VIEW_CORNER). VIEW_FINAL is the final folder of the
+# revision, VIEW_REVISION its name in the models.
 
 set_thread_count $::env(THREADS)
 
 set name     $::env(DESIGN_NAME)
 set platform $::env(PLATFORM_DIR)
+set final    $::env(VIEW_FINAL)
+set revision $::env(VIEW_REVISION)
 set views    $::env(VIEWS_OUT)
 set work     $::env(VIEWS_WORK)
 set step     $::env(VIEW_STEP)
@@ -50,7 +53,7 @@ foreach corner $corners {
     read_liberty -corner $corner $lib_dir/$::env(MACRO_CELL).lib
 }
 
-read_db $::env(FLOW_OUT)/final/$name.odb
+read_db $final/$name.odb
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 
@@ -59,7 +62,7 @@ set dbu   [$block getDefUnits]
 # ==============================================================================
 
 if {$step eq "layout"} {
-    file copy -force $::env(FLOW_OUT)/final/$name.gds $views/$name.gds
+    file copy -force $final/$name.gds $views/$name.gds
 
     write_abstract_lef -bloat_occupied_layers $views/$name.lef
 
@@ -145,16 +148,17 @@ if {$step eq "sdc"} {
 }
 
 # ==============================================================================
-# Timing model of a corner
+# Timing model of a mode and corner
 # ==============================================================================
 
-# The model is written from the functional SDC without its drivers, since
-# a driving cell on the clock port goes into every arc of the model.
+# The model is written from the mode's SDC without its drivers, since a
+# driving cell on the clock port goes into every arc of the model.
 if {$step eq "model"} {
+    set mode   $::env(VIEW_MODE)
     set corner [lindex $corners 0]
     read_spef $views/${name}_$corner.spef
 
-    set channel [open constraints/func.sdc]
+    set channel [open constraints/$mode.sdc]
     set lines [split [read $channel] \n]
     close $channel
     set kept {}
@@ -167,7 +171,7 @@ if {$step eq "model"} {
         }
         lappend kept $line
     }
-    set model_sdc $work/func_model_$corner.sdc
+    set model_sdc $work/model_${mode}_$corner.sdc
     set channel [open $model_sdc w]
     puts -nonewline $channel [join $kept \n]
     close $channel
@@ -175,5 +179,42 @@ if {$step eq "model"} {
     set ::clock_tree_built 1
     read_sdc $model_sdc
     set_propagated_clock [all_clocks]
-    write_timing_model -library_name ${name}_$corner $views/${name}_$corner.lib
+
+    set model ${name}_${revision}_${mode}_$corner
+    write_timing_model -library_name $model $views/$model.lib
+}
+
+# ==============================================================================
+# Layout figures of the model
+# ==============================================================================
+
+# The layout's own setup on every sym_ input and clock-to-output on
+# dac_valid, which the views check compares with the model. The model holds
+# neither the clock uncertainty nor the outside loads and delays, so these
+# are taken off first, and each input's setup is counted from its arrival
+# at the port. The model's output arcs leave out the late derate, which the
+# top applies to them as to any cell, so the clock-to-output is timed
+# without it.
+if {$step eq "model"} {
+    set_clock_uncertainty -setup 0 [all_clocks]
+    set_load 0 [all_outputs]
+
+    set period [get_property [get_clocks core_clk] period]
+    set channel [open $work/model_${mode}_$corner.tsv w]
+    puts $channel [format "period\tcore_clk\t%.3f" $period]
+
+    foreach port [get_ports {sym_valid sym_level[*]}] {
+        set path [lindex [find_timing_paths -from $port -path_delay max] 0]
+        if {$path eq ""} { error "views: no path from [get_full_name $port] in the layout" }
+        set start [get_property [lindex [get_property $path points] 0] arrival]
+        puts $channel [format "setup\t%s\t%.3f" [get_full_name $port] \
+            [expr {$period - [get_property $path slack] - $start}]]
+    }
+
+    set_timing_derate -late 1.0 -cell_delay
+    set_timing_derate -late 1.0 -net_delay
+    set path [lindex [find_timing_paths -to [get_ports dac_valid] -path_delay max] 0]
+    if {$path eq ""} { error "views: no path to dac_valid in the layout" }
+    puts $channel [format "clock_to_output\tdac_valid\t%.3f" [get_property $path arrival]]
+    close $channel
 }
