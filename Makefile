@@ -351,6 +351,16 @@ endef
 $(foreach revision,$(VIEW_REVISIONS),$(eval $(call view_rules,$(revision))) \
     $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_model_rules,$(revision),$(mode),$(corner))))))
 
+# The base revision's views alone, checked the same way, which its own
+# sign-off needs before the ECO revision exists.
+.PHONY: views_base
+views_base: $(call view_files,base) scripts/check_views.tcl
+	status=0; \
+	$(foreach mode,$(VIEW_MODES),\
+	    $(call view_env,base) VIEW_MODE=$(mode) $(LAYOUT) scripts/check_views.tcl 2>&1 \
+	    | tee $(VIEW_WORK_base)/check_$(mode).log || status=1;) \
+	exit $$status
+
 # The abstract and both models of each revision and mode are read back in a
 # fresh session, and the two revisions' models compared. Every check runs,
 # and the target fails if any failed.
@@ -399,7 +409,7 @@ define signoff_step
 
 endef
 
-signoff: final views
+signoff: final views_base
 	@rm -f $(SIGNOFF_SUMMARY)
 	$(call signoff_step,sign-off run,$(SIGNOFF_RUN) 2>&1 | tee $(SIGNOFF_OUT).log)
 	@verdict=$$(grep -h '^SIGNOFF ' $(SIGNOFF_OUT).log | tail -n 1); echo "      $${verdict:-no verdict}" >> $(SIGNOFF_SUMMARY)
