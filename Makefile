@@ -334,3 +334,82 @@ signoff: final views
 	$(call signoff_step,register file derates,$(MAKE) --no-print-directory derate)
 	@echo; cat $(SIGNOFF_SUMMARY)
 	@! grep -q '^FAIL' $(SIGNOFF_SUMMARY)
+
+# ------------------------------------------------------------------------------
+# ECO revision
+# ------------------------------------------------------------------------------
+
+.PHONY: eco_revision equiv_eco signoff_eco
+
+include eco/config.mk
+
+# Each round starts from the saved database of the one before, round 1 from
+# the frozen base, and times the core clock at the ECO period. The base is
+# taken as make final left it and is never rebuilt here: its hash stands in
+# round 1's stamp, so that a new base runs every round again.
+ECO_ROUNDS   := 1
+ECO_LAST     := $(ECO_BUILD)/round$(lastword $(ECO_ROUNDS))
+ECO_FINAL    := $(ECO_BUILD)/final
+ECO_SETTINGS := ECO_PERIOD=$(ECO_PERIOD) MACRO_LATE_DERATE=$(MACRO_LATE_DERATE)
+ECO_ENV      := CORE_CLK_PERIOD=$(ECO_PERIOD) ECO_PERIOD=$(ECO_PERIOD) MACRO_LATE_DERATE=$(MACRO_LATE_DERATE)
+
+$(ECO_BUILD)/base.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_BASE).odb $(ECO_BASE).def > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(ECO_BASE): frozen base changed"; fi
+
+eco_input = $(if $(filter 1,$(1)),$(ECO_BASE).odb,$(ECO_BUILD)/round$(word $(1),0 $(ECO_ROUNDS))/$(DESIGN).odb)
+eco_stamp = $(if $(filter 1,$(1)),$(ECO_BUILD)/base.sha,$(call eco_input,$(1)))
+
+define eco_round
+$(ECO_BUILD)/round$(1)/inputs.sha: $(call eco_stamp,$(1)) eco/round$(1).tcl eco/config.mk scripts/merge_gds.py $(LAYOUT_COMMON) FORCE
+	$$(call stamp,$(ECO_SETTINGS))
+
+$(ECO_BUILD)/round$(1)/$(DESIGN).odb: $(ECO_BUILD)/round$(1)/inputs.sha
+	@rm -f $$@
+	$(ECO_ENV) ECO_INPUT=$(call eco_input,$(1)) ECO_OUT=$$(@D) $(LAYOUT) eco/round$(1).tcl 2>&1 | tee $$(@D)/round.log
+
+$(ECO_BUILD)/round$(1)/$(DESIGN).def $(ECO_BUILD)/round$(1)/$(DESIGN).v $(ECO_BUILD)/round$(1)/$(DESIGN).gds: $(ECO_BUILD)/round$(1)/$(DESIGN).odb
+endef
+$(foreach round,$(ECO_ROUNDS),$(eval $(call eco_round,$(round))))
+
+# The last round's layout under a fixed name, for sign-off, with the
+# changes against the base counted over both DEFs.
+ECO_FILES := $(addprefix $(ECO_FINAL)/$(DESIGN),.odb .def .v .gds)
+
+$(ECO_FILES): $(ECO_FINAL)/%: $(ECO_LAST)/%
+	@mkdir -p $(@D)
+	ln -f $< $@
+
+$(ECO_FINAL)/changes.rpt: $(ECO_FINAL)/$(DESIGN).def $(ECO_BUILD)/base.sha scripts/eco_changes.py
+	python3 scripts/eco_changes.py --base $(ECO_BASE).def --eco $< --limit $(ECO_CHANGE_SHARE) --report $@.new
+	mv -f $@.new $@
+
+eco_revision: $(ECO_FILES) $(ECO_FINAL)/changes.rpt
+	python3 scripts/slvt_share.py $(ECO_FINAL)/$(DESIGN).def --limit $(ECO_SLVT_SHARE)
+
+# The last round's netlist against the RTL. The prover's working folder is
+# the build folder, which holds the synthesis stages that serve as hints.
+EQUIV_ECO := $(ECO_BUILD)_equiv
+equiv_eco: $(ECO_FINAL)/$(DESIGN).v
+	@mkdir -p $(EQUIV_ECO)
+	$(call PREPARE_PROOF,$<,$(EQUIV_ECO),$(SCAN_OUTPUTS),$(SCAN_HELD)) 2>&1 | tee $(EQUIV_ECO)/prepare.log
+	$(call PROVE,$(dir $(EQUIV_ECO)),$(notdir $(EQUIV_ECO))/equiv.yaml) 2>&1 | tee $(abspath $(EQUIV_ECO))/equiv.log
+
+# The whole sign-off of the ECO configuration, then the proof and the
+# limits that sign-off does not judge, each step run even after one fails.
+SIGNOFF_ECO         := signoff/thp_tributary_eco.toml
+SIGNOFF_ECO_OUT     := build/signoff_eco
+SIGNOFF_ECO_SUMMARY := $(SIGNOFF_ECO_OUT).summary
+SIGNOFF_ECO_RUN      = $(SIGNOFF_ENV) signoff run $(SIGNOFF_ECO) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_ECO_OUT) $(SIGNOFF_FLAGS)
+
+signoff_eco: SIGNOFF_SUMMARY = $(SIGNOFF_ECO_SUMMARY)
+signoff_eco: eco_revision
+	@rm -f $(SIGNOFF_SUMMARY)
+	$(call signoff_step,sign-off run,$(SIGNOFF_ECO_RUN) 2>&1 | tee $(SIGNOFF_ECO_OUT).log)
+	@verdict=$$(grep -h '^SIGNOFF ' $(SIGNOFF_ECO_OUT).log | tail -n 1); echo "      $${verdict:-no verdict}" >> $(SIGNOFF_SUMMARY)
+	$(call signoff_step,proof of the last round,$(MAKE) --no-print-directory equiv_eco)
+	$(call signoff_step,SLVT share,python3 scripts/slvt_share.py $(ECO_FINAL)/$(DESIGN).def --limit $(ECO_SLVT_SHARE))
+	$(call signoff_step,instances changed,python3 scripts/eco_changes.py --base $(ECO_BASE).def --eco $(ECO_FINAL)/$(DESIGN).def --limit $(ECO_CHANGE_SHARE))
+	@echo; cat $(SIGNOFF_SUMMARY)
+	@! grep -q '^FAIL' $(SIGNOFF_SUMMARY)
