@@ -283,9 +283,11 @@ proc sizes {cell} {
     foreach lib_cell [get_lib_cells -quiet */${function}x*$suffix] {
         set other [get_name $lib_cell]
         if {$other eq $master || ![regexp "^${function}x\[0-9p\]+f?$suffix\$" $other]} continue
+        # A family that dont_use bars as a whole (the scan flip-flops) may
+        # still change drive, since the cell is one of it already.
         set barred 0
         foreach pattern $::env(DONT_USE_CELLS) {
-            if {[string match $pattern $other]} { set barred 1 }
+            if {[string match $pattern $other] && ![string match $pattern $master]} { set barred 1 }
         }
         if {!$barred} { lappend found $other }
     }
@@ -295,6 +297,12 @@ proc sizes {cell} {
 proc timing_cost {} {
     list [worst_slack -max] [total_negative_slack -max] [worst_slack -min]
 }
+
+# Sizing and the exchanges below time the core clock ECO_SETUP_MARGIN short
+# of the period, so that the slack they count is the slack they leave for
+# the router.
+set ::env(CORE_CLK_PERIOD) [expr {$::env(ECO_PERIOD) - $::env(ECO_SETUP_MARGIN)}]
+read_constraints
 
 set sized 0
 for {set pass 1} {$pass <= $::env(ECO_SIZE_PASSES)} {incr pass} {
@@ -344,6 +352,120 @@ for {set pass 1} {$pass <= $::env(ECO_SIZE_PASSES)} {incr pass} {
     if {$kept == 0} break
 }
 puts "sizing: $sized cells"
+
+# ==============================================================================
+# Like pins on the failing paths
+# ==============================================================================
+
+# Two inputs are alike when every output's Liberty function is unchanged by
+# exchanging them (a full adder's three inputs, say). The late input of a
+# cell on a failing path is tried on each input like it, and the exchange
+# of the two nets is kept on the same terms as a size.
+proc like_pins {master} {
+    global like_cache
+    if {[info exists like_cache($master)]} { return $like_cache($master) }
+    set like_cache($master) {}
+    set inputs {}
+    set functions {}
+    foreach lib_pin [get_lib_pins -of_objects [lindex [get_lib_cells */$master] 0]] {
+        set direction [get_property $lib_pin direction]
+        if {$direction eq "input"} {
+            lappend inputs [get_name $lib_pin]
+        } elseif {$direction eq "output"} {
+            set function [get_property $lib_pin function]
+            if {$function eq ""} { return {} }
+            regsub -all {[A-Za-z_][A-Za-z0-9_]*} $function {$v(&)} function
+            lappend functions [string map {* && + ||} $function]
+        }
+    }
+    if {![llength $functions] || [llength $inputs] > 8} { return {} }
+
+    set like {}
+    foreach first $inputs {
+        foreach second $inputs {
+            if {[string compare $first $second] >= 0} continue
+            set same 1
+            for {set word 0} {$word < (1 << [llength $inputs]) && $same} {incr word} {
+                foreach pin $inputs bit [split [format %0*b [llength $inputs] $word] {}] {
+                    set v($pin) $bit
+                }
+                foreach function $functions {
+                    set straight [expr $function]
+                    lassign [list $v($first) $v($second)] v($second) v($first)
+                    set crossed [expr $function]
+                    lassign [list $v($first) $v($second)] v($second) v($first)
+                    if {$straight != $crossed} { set same 0 }
+                }
+            }
+            if {$same} {
+                dict lappend like $first $second
+                dict lappend like $second $first
+            }
+        }
+    }
+    set like_cache($master) $like
+}
+
+proc exchange {inst first second} {
+    set one [$inst findITerm $first]
+    set two [$inst findITerm $second]
+    set net_one [$one getNet]
+    set net_two [$two getNet]
+    $one disconnect
+    $two disconnect
+    $one connect $net_two
+    $two connect $net_one
+}
+
+set exchanged 0
+for {set pass 1} {$pass <= $::env(ECO_SIZE_PASSES)} {incr pass} {
+    set kept 0
+    set seen {}
+    foreach path [find_timing_paths -path_delay max -scenes ss -group_path_count 1000000 \
+                      -endpoint_path_count 1 -slack_max 0] {
+        set previous ""
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output" || $previous eq ""} {
+                set previous $pin
+                continue
+            }
+            set cell [get_cells -of_objects $pin]
+            set cell_name [get_full_name $cell]
+            set late [get_property $previous lib_pin_name]
+            set previous $pin
+            if {[dict exists $seen $cell_name] || [dict exists $clock_cells $cell_name]} continue
+            dict set seen $cell_name 1
+            set like [like_pins [get_property $cell ref_name]]
+            if {![dict exists $like $late]} continue
+            set inst [$block findInst $cell_name]
+            lassign [timing_cost] wns tns hold
+            set best ""
+            foreach other [dict get $like $late] {
+                exchange $inst $late $other
+                lassign [timing_cost] new_wns new_tns new_hold
+                exchange $inst $late $other
+                if {$new_tns > $tns + 0.01 && $new_wns >= $wns - 0.001 \
+                        && $new_hold >= min($hold, $::env(ECO_HOLD_MARGIN))} {
+                    set best $other
+                    lassign [list $new_wns $new_tns $new_hold] wns tns hold
+                }
+            }
+            if {$best ne ""} {
+                exchange $inst $late $best
+                incr kept
+            }
+        }
+    }
+    incr exchanged $kept
+    puts [format "like pins pass %d: %d exchanged, worst slack %.2f ps, TNS %.2f ps" \
+        $pass $kept [worst_slack -max] [total_negative_slack -max]]
+    if {$kept == 0} break
+}
+puts "like pins: $exchanged exchanges"
+
+set ::env(CORE_CLK_PERIOD) $::env(ECO_PERIOD)
+read_constraints
 
 # Hold is repaired only where it fails, since the repair otherwise pads
 # endpoints that meet it.
@@ -514,6 +636,7 @@ foreach line [list \
     [format "resized:    %6d" [llength $resized]] \
     [format "vt swapped: %6d" [llength $swapped]] \
     [format "moved:      %6d" [llength $moved]] \
+    [format "pins exchanged: %d" $exchanged] \
     [format "changed:    %6d (%.2f%%)" [dict size $changed] \
          [expr {100.0 * [dict size $changed] / $base_count}]] \
     [format "SLVT:       %d of %d logic cells (%.2f%%), %d at the start" $slvt_after $logic \
