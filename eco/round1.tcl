@@ -174,8 +174,8 @@ foreach inst [$block getInsts] {
 # Threshold voltage on the failing paths
 # ==============================================================================
 
-# A Vt twin has the outline and pins of its cell, so the routes stand. Each
-# pass ranks the cells on the paths under the margin by their delay times
+# A Vt twin has the outline and pins of its cell, so it needs no room,
+# though the incremental router still rewires its nets. Each pass ranks the cells on the paths under the margin by their delay times
 # the shortfall, summed over the paths, and takes RVT cells to LVT, which
 # costs no SLVT, and LVT cells to SLVT while the share allows.
 proc twin {cell flavour} {
