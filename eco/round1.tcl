@@ -372,13 +372,21 @@ proc like_pins {master} {
         if {$direction eq "input"} {
             lappend inputs [get_name $lib_pin]
         } elseif {$direction eq "output"} {
-            set function [get_property $lib_pin function]
-            if {$function eq ""} { return {} }
-            regsub -all {[A-Za-z_][A-Za-z0-9_]*} $function {$v(&)} function
-            lappend functions [string map {* && + ||} $function]
+            lappend functions [get_property $lib_pin function]
         }
     }
     if {![llength $functions] || [llength $inputs] > 8} { return {} }
+
+    # A function of a register's state, or none, has no like pins.
+    foreach function $functions {
+        if {$function eq ""} { return {} }
+        foreach name [regexp -all -inline {[A-Za-z_][A-Za-z0-9_]*} $function] {
+            if {$name ni $inputs} { return {} }
+        }
+    }
+    set functions [lmap function $functions {
+        string map {* && + ||} [regsub -all {[A-Za-z_][A-Za-z0-9_]*} $function {$v(&)}]
+    }]
 
     set like {}
     foreach first $inputs {
