@@ -7,7 +7,8 @@
 # names the netlist, EQUIV_OUT the folder of the job, whose parent is the
 # prover's working folder. EQUIV_REMOVED lists output ports taken off both
 # sides and EQUIV_HELD the inputs held, as NAME=VALUE. EQUIV_CLONED_GATES=1
-# lets registers of one gate in the RTL hang on copies of that gate.
+# lets registers of one gate in the RTL hang on copies of that gate, and
+# compares from the end of both resets.
 
 proc setting {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
@@ -128,7 +129,15 @@ puts $channel "coarse_cells: true"
 puts $channel "clock: \[[join [lmap clock $clocks { format '%s' $clock }] {, }]\]"
 puts $channel "control_rule: off"
 if {[llength $held]} { puts $channel "constants: {$constants}" }
-if {$cloned} { puts $channel "cloned_gates: allow" }
+# Each copy of a gate powers up with a latch of its own, so two copies of
+# one gate can disagree in the first cycle, which no power-up of the RTL
+# does. The copies agree once the resets have opened every gate, and the
+# design is used only after both resets.
+if {$cloned} {
+    puts $channel "cloned_gates: allow"
+    puts $channel "reset: {core_rst_n: 0, reg_rst_n: 0}"
+    puts $channel "reset_cycles: 4"
+}
 if {[file isdirectory $hints]} { puts $channel "hints: \['[below_work $hints]'\]" }
 puts $channel "threads: $threads"
 puts $channel "budget_wall_s: 1200"
