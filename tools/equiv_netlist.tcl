@@ -6,9 +6,7 @@
 # Run from the project root: gatesyn tools/equiv_netlist.tcl. EQUIV_NETLIST
 # names the netlist, EQUIV_OUT the folder of the job, whose parent is the
 # prover's working folder. EQUIV_REMOVED lists output ports taken off both
-# sides and EQUIV_HELD the inputs held, as NAME=VALUE. EQUIV_CLONED_GATES=1
-# lets registers of one gate in the RTL hang on copies of that gate, and
-# compares from the end of both resets.
+# sides and EQUIV_HELD the inputs held, as NAME=VALUE.
 
 proc setting {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
@@ -21,7 +19,6 @@ set out_dir     [setting EQUIV_OUT     build/flow/equiv_routed]
 set hints       [setting EQUIV_HINTS   build/flow/synth/stages]
 set removed     [setting EQUIV_REMOVED ""]
 set held        [setting EQUIV_HELD    ""]
-set cloned      [setting EQUIV_CLONED_GATES 0]
 set threads     [setting THREADS       4]
 set lib_dir     $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
@@ -129,15 +126,6 @@ puts $channel "coarse_cells: true"
 puts $channel "clock: \[[join [lmap clock $clocks { format '%s' $clock }] {, }]\]"
 puts $channel "control_rule: off"
 if {[llength $held]} { puts $channel "constants: {$constants}" }
-# Each copy of a gate powers up with a latch of its own, so two copies of
-# one gate can disagree in the first cycle, which no power-up of the RTL
-# does. The copies agree once the resets have opened every gate, and the
-# design is used only after both resets.
-if {$cloned} {
-    puts $channel "cloned_gates: allow"
-    puts $channel "reset: {core_rst_n: 0, reg_rst_n: 0}"
-    puts $channel "reset_cycles: 4"
-}
 if {[file isdirectory $hints]} { puts $channel "hints: \['[below_work $hints]'\]" }
 puts $channel "threads: $threads"
 puts $channel "budget_wall_s: 1200"

@@ -50,9 +50,6 @@ PROVE_VERSION = eqcheck --version
 # $(call PREPARE_PROOF,NETLIST,FOLDER,REMOVED,HELD) writes the reference, a
 # copy of a layout netlist without the REMOVED outputs, and the job, which
 # holds the HELD inputs (NAME=VALUE), into FOLDER. The synthesis stages of
-# the same build folder serve as hints. The layout splits each clock gate
-# into leaf gates when CLOCK_GATE_LEAF is above 0, and the job then allows
-# copies of a gate.
+# the same build folder serve as hints.
 PREPARE_PROOF = EQUIV_NETLIST=$(1) EQUIV_OUT=$(2) EQUIV_REMOVED="$(3)" EQUIV_HELD="$(4)" \
-    EQUIV_CLONED_GATES=$(if $(filter-out 0,$(CLOCK_GATE_LEAF)),1,0) \
     EQUIV_HINTS=$(FLOW_OUT)/synth/stages THREADS=$(THREADS) gatesyn tools/equiv_netlist.tcl
