@@ -165,23 +165,17 @@ export REPAIR_PASSES     = 10
 # Clock tree
 # ==============================================================================
 
-# One tree from the south pin. Each unit stage's clock gate is split into
-# one gate a leaf cluster of at most CLOCK_GATE_LEAF registers, so the
-# gates are the tree's last level. The tree builder clusters its sinks by
-# CTS_SINK_CLUSTER (sinks, diameter in um) and buffers with one size,
-# clock wires taken at M5's figures (setup.tcl). In run t3 at the clock
-# tree stage on one placement, this reached -40.8 ps at 675.7 ps against
-# -47.3 ps for one gate a stage with BUFx12 and no clustering; leaf gates
-# alone (-62.0) or clustering alone (-56.0) did worse. The tree's cost on
-# the 100 worst paths stayed at 26 to 34 ps in every trial, because the
-# base sum and the candidates lie apart and part below the third level. The
-# skew bound holds the registers at the ports near the mean arrival, from
-# which the port budgets count.
-export CLOCK_GATE_LEAF   = 24
-export CLOCK_GATE_CELL   = ICGx4_ASAP7_75t_SL
-export CTS_SINK_CLUSTER  = 30 50
-export CTS_ROOT_BUFFER   = BUFx24_ASAP7_75t_SL
-export CTS_BUFFERS       = BUFx16f_ASAP7_75t_SL
+# One tree from the south pin with one buffer size, clock wires taken at
+# M5's figures (setup.tcl). In run t3 this gave -47.3 ps at 675.7 ps at the
+# tree stage; clustering the sinks lost 9 ps. Splitting each stage's clock
+# gate into leaf gates of 24 registers, with clustering and BUFx16f, gained
+# 6.5 ps there and cut the tree's cost on the worst paths from 34 to 27 ps,
+# but its routed netlist could not be proved equal to the RTL within the
+# proof's time, and routed it read 2 ps worse after the ECO stage. The skew
+# bound holds the registers at the ports near the mean arrival, from which
+# the port budgets count.
+export CTS_ROOT_BUFFER   = BUFx12_ASAP7_75t_SL
+export CTS_BUFFERS       = BUFx12_ASAP7_75t_SL
 export CTS_MAX_SKEW      = 20
 
 # The register files' clock pins come off the tree before it is built and
