@@ -278,7 +278,7 @@ versions:
 # Hand-off views, checks of the final layout and sign-off
 # ------------------------------------------------------------------------------
 
-.PHONY: views scan_sim_final clocks signoff
+.PHONY: views scan_sim_final clocks signoff signoff_base
 
 # The ECO revision's final layout, on the same outline, pins and tree
 ECO_BUILD ?= build/eco_revision
@@ -409,7 +409,7 @@ define signoff_step
 
 endef
 
-signoff: final views_base
+signoff_base: final views_base
 	@rm -f $(SIGNOFF_SUMMARY)
 	$(call signoff_step,sign-off run,$(SIGNOFF_RUN) 2>&1 | tee $(SIGNOFF_OUT).log)
 	@verdict=$$(grep -h '^SIGNOFF ' $(SIGNOFF_OUT).log | tail -n 1); echo "      $${verdict:-no verdict}" >> $(SIGNOFF_SUMMARY)
@@ -421,6 +421,16 @@ signoff: final views_base
 	$(call signoff_step,register file derates,$(MAKE) --no-print-directory derate)
 	@echo; cat $(SIGNOFF_SUMMARY)
 	@! grep -q '^FAIL' $(SIGNOFF_SUMMARY)
+
+# Both revisions, one whole run after the other, then the views of both.
+# Every part runs even after one fails.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff_base || status=1; \
+	$(MAKE) --no-print-directory signoff_eco || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
+	cat $(SIGNOFF_SUMMARY) $(SIGNOFF_ECO_SUMMARY); \
+	exit $$status
 
 # ------------------------------------------------------------------------------
 # ECO revision
