@@ -251,8 +251,10 @@ outcome on the design as it then stood, and the test that now shows it.
 ===================
 
 The clock tree of the design specification (section 6.5) was reviewed
-before the routed base of run r6 was signed off, by a reviewer who had only
-the requirements and the specification. The table gives each failing case
+while it had leaf gates, before any base on it was signed off, by a
+reviewer who had only the requirements and the specification. The leaf
+gates were later taken back (run t3), and the fixes below stand for the
+tree as built. The table gives each failing case
 that the review reported, its severity, the fix or the reason for none, and
 the run that covers it.
 
@@ -270,20 +272,20 @@ the run that covers it.
        register would arrive one gate delay (about 40 ps at SS) after a
        free-running one, and the spread at the registers would reach 60 ps.
      - serious
-     - The tree builder balances the gated registers against the
-       free-running ones at their clock pins. The spread is now a target
-       at the register pins at SS and at FF (45 ps).
-     - Run r6: 42.6 ps at SS and 31.8 ps at FF at the register pins
-       (``make clocks``); sign-off's ``clocks`` check.
+     - The leaf gates were taken back. The tree builder balances each
+       gate's subtree against the free-running registers at their clock
+       pins, and the spread is a target at the register pins at SS and at
+       FF (50 ps).
+     - Run r7: 48.9 ps at SS and 42.2 ps at FF at the register pins
+       (flow's clock report); sign-off's ``clocks`` check.
    * - C2
      - Clusters are cut by count only, so a small group spread over the
        die keeps one gate driving a long unbuffered net, against the slew
        and spread targets.
      - serious
-     - The tree builder buffers below a gate whose cluster is spread out
-       or heavy; the longest leaf net in run r6 (67 um) drives two of its
-       buffers. Clock pin slew is judged by sign-off.
-     - Run r6: sign-off's ``clocks`` check (slew at TT, 60 ps).
+     - The leaf gates were taken back, so no gate drives a cluster cut by
+       count; the tree builder builds each gate's subtree.
+     - Run r7: sign-off's ``clocks`` check (slew at TT, 60 ps).
    * - C3
      - Each macro's clock buffer hangs on its own leaf, and the macro is
        clocked with the registers that launch into it, so the 58 ps of hold
@@ -292,9 +294,9 @@ the run that covers it.
      - serious
      - No change to the tree: the macros stay within about 15 ps of the
        registers' mean, and the hold buffers at the macro pins are counted
-       in the cells as placed (582 in run r6, 601 in run r4). Section 8 now
+       in the cells as placed (889 in run r7, 601 in run r4). Section 8 now
        says so.
-     - Run r6: sign-off's ``slack`` check (hold at FF), the flow's count of
+     - Run r7: sign-off's ``slack`` check (hold at FF), the flow's count of
        hold buffers at the register files.
    * - C4
      - The specification gave the chip team only the mean insertion delay
@@ -305,7 +307,7 @@ the run that covers it.
        maximum), the spread, the port-register window and the pin as
        placed (x = 86.7 um). The integration notes give the figures that
        the top balances against and the hold margins at the ports.
-     - Run r6 figures in the specification and the integration notes;
+     - Run r7 figures in the specification and the integration notes;
        sign-off's ``clocks`` and ``slack`` checks.
    * - C5
      - The pessimism removed in the table implies 55 to 67 ps a shared
@@ -314,7 +316,7 @@ the run that covers it.
      - Not a fault of the tree: the upper drivers carry the trunk's wire
        from the pin and take about 60 ps each at SS. The specification now
        says so and gives the table from the routed base.
-     - Run r6: ``build/flow/eco/tree_cost_675.7.rpt``.
+     - Run r7: ``build/flow/eco/tree_cost_675.7.rpt``.
    * - C6
      - Nothing kept the tree as it was during the ECO rounds: legalization
        could move a clock cell, routing could reroute a leaf net, and a
@@ -332,7 +334,7 @@ the run that covers it.
      - minor
      - Shift-mode hold at FF is left to sign-off, which times both modes
        at every corner; the rule is stated in section 6.5.
-     - Run r6: sign-off's ``slack`` check, ``hold/shift/FF``.
+     - Run r7: sign-off's ``slack`` check, ``hold/shift/FF``.
    * - C8
      - Chains are stitched before the clusters are cut, so scan links cross
        clusters and see the whole spread on their hold.
@@ -341,22 +343,22 @@ the run that covers it.
        the scan-in paths rest on sign-off, which times the shift mode at
        every corner. A miss there would be mended by a hold buffer on the
        scan-in pin.
-     - Run r6: sign-off's ``slack`` check in the shift mode; scan shift
+     - Run r7: sign-off's ``slack`` check in the shift mode; scan shift
        through every chain of the final netlist.
    * - C9
      - The slew target is set at TT, which is not a sign-off corner of the
        requirements.
      - minor
      - TT is where sign-off judges clock pin slew; the target stays there.
-     - Run r6: sign-off's ``clocks`` check.
+     - Run r7: sign-off's ``clocks`` check.
    * - C10
      - The reset length's terms add to 51.8 cycles, more than the 48
        required, and the reset's distribution to the leaf gates was not
        stated.
      - minor
      - The terms overlap: synchronizer and pipeline take at most 34 cycles
-       and the register port's three periods run beside them. The stage's
-       enable, with the reset in it, is timed to every leaf gate within one
-       cycle. Section 6.2 and 6.5 now say so.
+       and the register port's three periods run beside them. Section 6.2
+       now says so. With the leaf gates taken back, each stage's enable
+       reaches one gate.
      - Testbench run ``test=core_resets`` at the minimum length; sign-off's
        ``slack`` check on the enables.

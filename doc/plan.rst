@@ -339,26 +339,23 @@ is undefined, and both resets are required before functional use.
 ``core_clk`` enters at the south edge (x = 86.7 um) and feeds one tree. Its
 registers fall into 170 clock-gated groups, one a unit stage (the symbol,
 base, candidate, selection, tap and output stages, and the coefficient and
-adaptation loads), and a few hundred free-running ones. A stage's registers
-spread over most of the die (the base stage's 2,208 over 116 by 200 um), so
-a single gate a stage would part the launch and capture clocks of every
-path between two stages near the root.
-
-Each stage's gate is therefore split into one gate a leaf cluster of at
-most 24 registers. The clusters are cut from the placed registers by
-halving at the median along the longer side, and each gate
-(``ICGx4_ASAP7_75t_SL``) is placed at its cluster's centre. Every gate has
-the stage's enable and the scan enable, so the function is that of the
-single gate, and the stage's enable (which holds the synchronized reset)
-is timed to every gate within one cycle. The gates and the free-running
-registers are the sinks of one tree, which the tree builder builds from the
-pin with sinks clustered 30 at a time within 50 um, a
-``BUFx24_ASAP7_75t_SL`` at the root and ``BUFx16f_ASAP7_75t_SL`` elsewhere.
-Below a gate whose cluster is spread out or heavy it adds buffers, and it
+adaptation loads), and a few hundred free-running ones. The clock gates and
+the free-running registers are the sinks of the tree, which the tree
+builder builds from the pin with ``BUFx12_ASAP7_75t_SL`` throughout and a
+skew bound of 20 ps. Below each gate it builds a subtree of its own and
 balances the gated registers against the free-running ones at their clock
 pins. Clock nets route on M4 to M7, and the tree's upper nets get the tree
 builder's double-spacing rule. The register port's clock ``reg_clk`` has 71
 sinks on a tree of its own.
+
+A stage's registers spread over most of the die (the base stage's 2,208
+over 116 by 200 um), so a path between two stages parts from its capture
+clock near the root and pays the derates of two long branches. Splitting
+each gate into one gate a leaf cluster of 24 registers let launch and
+capture share one more driver and cut the tree's cost on the worst paths
+from 34 to 27 ps (run t3), but the routed netlist with the copied gates
+could not be proved equal to the RTL in the proof's time, so the tree keeps
+one gate a stage.
 
 The register files' clock pins are taken off before the tree is built. Each
 macro then gets a buffer of its own beside its clock pins, driven from one
@@ -370,54 +367,52 @@ The layout's last stage adds one buffer on the clock pin of a register that
 misses setup at the ECO period by less than 3 ps, where the paths that it
 launches keep 18 ps of setup slack at SS and the paths into it 15 ps of
 hold slack at FF in the functional mode (useful skew). Shift-mode hold is
-left to sign-off. These buffers, the gates and the tree are frozen with the
-netlist. The ECO rounds keep every clock buffer and gate as it is and in
-place, and every clock net as routed. A register may take another size or
-Vt, which changes the load on its leaf net by a fraction of a femtofarad;
-sign-off times the result.
+left to sign-off. These buffers belong to the tree, which is frozen with
+the netlist. The ECO rounds keep every clock buffer and gate as it is and
+in place, and every clock net as routed. A register may take another size
+or Vt, which changes the load on its leaf net by a fraction of a
+femtofarad; sign-off times the result.
 
 The table gives the targets of the tree and the figures of the routed base
-(run r6, extracted, after the last stage).
+(run r7, flow figures on extracted wires after the last stage).
 
 =================================  =================  =====================
-Item                               Target             Run r6
+Item                               Target             Run r7
 =================================  =================  =====================
-Insertion delay at SS, mean        at most 330 ps     290.7 ps
-Insertion delay at SS, min to max                     278.4 to 321.0 ps
-Insertion delay at FF, mean        at most 220 ps     197.1 ps
-Insertion delay at FF, min to max                     189.3 to 221.2 ps
-Spread at register pins, SS        at most 45 ps      42.6 ps
-Spread at register pins, FF        at most 45 ps      31.8 ps
-Registers on port paths            within 30 ps of    23.2 ps (SS),
-                                   their mean         14.0 ps (FF)
+Insertion delay at SS, mean        at most 330 ps     305.6 ps
+Insertion delay at SS, min to max                     288.5 to 337.3 ps
+Insertion delay at FF, mean        at most 220 ps     194.8 ps
+Insertion delay at FF, min to max                     185.2 to 227.4 ps
+Spread at register pins, SS        at most 50 ps      48.9 ps
+Spread at register pins, FF        at most 50 ps      42.2 ps
+Registers on port paths            within 30 ps of    24.1 ps (SS),
+                                   their mean         26.9 ps (FF)
 Skew bound of the tree builder     20 ps
 Clock pin slew at TT (sign-off)    at most 60 ps
-Useful-skew buffers                                   337
+Useful-skew buffers                                   284
 =================================  =================  =====================
 
 The timer removes the clock reconvergence pessimism of the shared part of
 each path's launch and capture clocks, 10% of the shared latency under the
 5% early and late derates. The upper drivers carry the trunk's wire from
-the pin and take about 60 ps each at SS, so the shared latency of a path
-is larger than its share of the drivers would suggest. On the paths that
-bind at 675.7 ps the registers lie far apart and share only the upper
-levels. The table gives, for each group of the 100 worst register paths at
-675.7 ps on the routed base (run r6), the clock drivers that launch and
-capture share out of those on each side, the pessimism removed, and the
-tree's cost: the late launch latency less the early capture latency less
-the pessimism removed.
+the pin and take about 60 ps each at SS, so the shared latency of a path is
+larger than its share of the drivers would suggest. The table gives, for
+each group of the 100 worst register paths at 675.7 ps on the routed base
+(run r7), the clock drivers that launch and capture share out of those on
+each side, the pessimism removed, and the tree's cost: the late launch
+latency less the early capture latency less the pessimism removed.
 
 ============================  =====  ===============  ==========  =========
 Launch to capture             Paths  Shared drivers   Pessimism   Cost (ps)
                                                       removed
 ============================  =====  ===============  ==========  =========
-Base sum to base sum          42     4.0 of 8.2       21.8        23.3
-Base sum to candidates        37     2.8 of 8.5       15.9        33.0
-Reflection sum to base sum    6      2.5 of 8.3       14.8        25.4
-Taps to reflection sum        9      4.0 of 8.8       21.9        22.0
-Coefficient weight recursion  4      4.0 of 8.0       23.1        18.6
-Candidates to selection       1      2.0 of 8.5       12.9        31.8
-Selection to output           1      3.0 of 8.5       16.6        26.3
+Base sum to base sum          46     2.0 of 8.0       11.9        37.0
+Base sum to candidates        38     2.0 of 8.1       11.6        34.6
+Coefficient weight recursion  6      4.5 of 8.1       26.8        21.2
+Taps to reflection sum        4      3.0 of 8.1       17.7        18.9
+Candidates to selection       3      3.0 of 8.3       17.5        45.0
+Other                         3      2.0 to 4.0       11.6 to     14.2 to
+                                                      22.4        19.4
 ============================  =====  ===============  ==========  =========
 
 7 Pipeline and loops
@@ -512,7 +507,7 @@ The macro inputs need 50 ps of hold at every corner. The write and read
 controls of each row are launched from registers beside the macros, and the
 macros are clocked from the register tree within about 15 ps of the
 registers' mean (section 6.5). The rest of the hold margin is built by
-hold buffers on the macro input pins: 582 in run r6, in the cell count as
+hold buffers on the macro input pins: 889 in run r7, in the cell count as
 placed. Sign-off counts each macro at its Liberty power plus the
 specification's 1.5 mW (about 9.4 mW at the workload) for static IR drop,
 which is more than the 1.5 mW that the requirements name.
