@@ -82,40 +82,56 @@ but the binding paths run from the base sum in the west half to the
 candidates in the east half and part below the third level in every
 tree, so the cost stayed between 26 and 34 ps. Leaf gates alone lost slack
 to the enables, which then reached a hundred gates each before repair.
-T3 gave the best slack and was taken, with the skew buffers of the ECO
-stage moved to the ECO period.
+T3 gave the best slack at the tree stage. It was routed with the skew
+buffers of the ECO stage moved to the ECO period (run r6), and T0's
+settings were routed the same way beside it.
 
-4 Result
-========
+4 Routed trees and the proof
+============================
 
-The table compares the routed base before (run r4) and after (run r6,
-flow figures on extracted wires, after the ECO stage) for the 100 worst
-register paths at 675.7 ps at SS.
+The table compares the routed base of run r4 with the two routed trees, on
+extracted wires after the ECO stage, for the 100 worst register paths at
+675.7 ps at SS.
 
-================================  ==============  ==============
-Figure                            Run r4          Run r6
-================================  ==============  ==============
-Launch latency, late (ps)         364.5           316.2
-Capture latency, early (ps)       317.8           270.2
-Pessimism removed (ps)            13.8            19.1
-Tree cost (ps)                    32.9            26.9
-Insertion at SS, mean (ps)        339.7           290.7
-Spread at SS / FF (ps)            38.8 / 23.5     42.6 / 31.8
-Hold buffers, at the macros       8,311, 601      6,684, 582
-Useful-skew buffers               0               337
-WNS at 675.7 ps (ps)              -18.37          -4.76
-TNS at 675.7 ps (ps)              -2,355.7        -7.0
-WNS at 704.2 ps (ps)              +10.1           +23.7
-================================  ==============  ==============
+================================  ==============  ==============  ==============
+Figure                            Run r4          r6 (T3)         r7 (T0)
+================================  ==============  ==============  ==============
+Launch latency, late (ps)         364.5           316.2           333.2
+Capture latency, early (ps)       317.8           270.2           285.9
+Pessimism removed (ps)            13.8            19.1            13.2
+Tree cost (ps)                    32.9            26.9            34.1
+Insertion at SS, mean (ps)        339.7           290.7           305.6
+Spread at SS / FF (ps)            38.8 / 23.5     42.6 / 31.8     48.9 / 42.2
+Hold buffers, at the macros       8,311, 601      6,684, 582      6,707, 889
+Useful-skew buffers               0               337             284
+WNS at 675.7 ps before the stage  -18.4           -18.60          n/a
+WNS at 675.7 ps (ps)              -18.37          -4.76           -2.75
+TNS at 675.7 ps (ps)              -2,355.7        -7.0            -6.1
+WNS at 704.2 ps (ps)              +10.1           +23.7           +25.8
+SLVT share                        30.1%           30.3%           30.3%
+Routed netlist against the RTL    equivalent      no answer       equivalent
+================================  ==============  ==============  ==============
 
-Before the ECO stage the routed base read -18.60 ps at 675.7 ps, as run r4
-did. The skew buffers and the ECO stage's repair at the ECO period took it
-to -4.76 ps, which is left to the ECO revision's rounds.
+The leaf gates took the tree's cost down by 6 ps, but the useful skew and
+the ECO stage's repair at the ECO period, not the tree's structure, closed
+most of the gap in both layouts. The proof of r6's routed netlist gave no
+answer within its 20 minutes in five settings: as before; with copies of a
+clock gate allowed; with both resets named; with the gates read as enables;
+and register by register, which refused the copied gates. Its first runs
+found registers that differed between the designs with no port showing
+it, since each copy of a gate powers up with a latch of its own. Sign-off's
+own equivalence check passed on r6 (6 of 6 items), and its whole run passed
+every check it reached (setup and hold in both modes at every corner among
+them) before it was stopped for r7. A first whole run of r6 had been ended
+by the machine's memory limit while other runs went beside it.
+
+The netlist of r7 was proved equal to the RTL in about a minute, so the
+leaf gates were taken back and r7 became the base.
 
 5 Not checked
 =============
 
-The grid trials did not run sign-off's ``ir`` check; run r6 does. The tree
-trials were judged at the clock tree stage only, and T3 alone was routed.
+The grid trials did not run sign-off's ``ir`` check; run r7 does. The tree
+trials were judged at the clock tree stage, and only T3 and T0 were routed.
 The five trees ran on one placement, and a placement of its own might have
 ranked them otherwise.
