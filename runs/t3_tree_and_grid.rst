@@ -10,8 +10,8 @@ no way to 675.7 ps: a VSS drop of 2.98% against the 3% limit, and a clock
 tree that cost the worst paths about 33 ps. This run changed the grid over
 the register files, took one placement with the new grid through the flow
 to the clock tree stage, and built five trees on it side by side, each in
-a build folder of its own with four threads. The chosen tree then went
-through routing and the ECO stage as run r6.
+a build folder of its own with four threads. Two of them then went
+through routing and the ECO stage, as runs r6 and r7.
 
 2 Grid over the register files
 ==============================
