@@ -97,6 +97,15 @@ names  = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]",
 reason = "no register has a field above bit 15, so the upper write data is ignored"
 
 # ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# The workload runs the core clock at the ECO period, where power and drop
+# are judged.
+[power]
+workload = "test=workload +period_ns=0.6757"
+
+# ------------------------------------------------------------------------------
 # Freeze
 # ------------------------------------------------------------------------------
 
