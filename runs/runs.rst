@@ -28,6 +28,7 @@ r3   sign-off       4        +1.5 (-27.1)     0 (n/a)        +7.5       0       
 t2   ECO            4        +10.1 (-18.4)    0 (n/a)        +9.7       0         0     n/a
 r4   sign-off       4        +17.3            0              +9.5       0         pass  26,339
 r5   sign-off       4        +17.3            0              +9.5       0         pass  26,339
+e0   ECO rounds     4        +28.8 (+0.3)     0 (0)          +7.9       0         0     n/a
 ===  =============  =======  ===============  =============  =========  ========  ====  ===============
 
 Synthesis slack (s1) is the tool's own figure with ideal clocks and no
@@ -40,7 +41,9 @@ where DRC is the kit's deck. Run r3 gives the flow's figures after the ECO
 stage; sign-off's setup and hold items passed there, but its slack figures
 were not kept. Run t2 gives the flow's figures of its layout t2-B, and runs
 r4 and r5 the sign-off command's, with the area of the final layout's
-cells and macros. Run r5 is the first ``SIGNOFF PASS``.
+cells and macros. Run r5 is the first ``SIGNOFF PASS``. Run e0 gives the
+flow's figures after the second timing ECO round of the ECO revision on
+the layout of run r4, where hold is after the rounds.
 
 ``runs/signoff.csv`` holds the main figures of run r5, as the sign-off
 command wrote them with ``--record`` (``make signoff
