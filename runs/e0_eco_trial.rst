@@ -176,19 +176,40 @@ shift, FF       +5,667      +7.4
 The worst setup path runs from ``u_base.refl_sum[124]`` to
 ``u_base.base_rows[1557]``, in the base sum as before the rounds.
 
-The power check ran the workload at the ECO period (``--only power,ir
---out build/eco_ir -j 2``) and passed. The static drop check was still
-running when this record was written.
+A second run judged power and static drop with the workload at the ECO
+period (``--only power,ir --out build/eco_ir -j 2``). The first attempt
+failed because the workload ran the bench's default 704.2 ps, and the
+configuration now passes the period to the bench. The drop on VSS is over
+its limit:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 1503 s
+   FAIL  ir           1 of 2 items passed, 2112 s
+         fail drop/VSS: 3.0881 % (at most 3), 21.6 mV at
+              taps[2].u_tap.rows[3].u_ram.u_macro (88.42, 238.56)
+   figures: power_mw=236.46
+
+VDD dropped 2.62%. Against the base at 704.2 ps (228.1 mW, 2.54% and
+2.98%), power rose 3.7%, almost all in the register files (155 mW of the
+total) and the clock, while leakage is 2.7 mW. No change of data-path
+cells within the 4% limit can take back the 7 mW that the VSS rail needs,
+so the miss stands in ``signoff/pending`` for the ECO configuration. It
+falls to the power grid of the rebuilt base: a denser strap over the top
+macro row, or more feed points there, as run r4 proposed.
 
 6 Not checked
 =============
 
-The setup margin left in the flow is 0.3 ps. Sign-off read the base 7 ps
-above the flow at 704.2 ps, but that has not been shown at 675.7 ps by
-more than the checks above. Static IR drop and power at the ECO period,
-the decks, LVS, routing, gate simulation and the other checks were not
-run: they belong to the whole run of ``make signoff_eco``, which the
-configuration's record check will fail until a first run with
-``SIGNOFF_FLAGS=--record`` writes its figures. The base's VSS drop was
-2.98% at 704.2 ps, so the ECO period's higher workload power may take it
-past 3%.
+The setup margin is thin: 0.3 ps in the flow and 3.3 ps at sign-off.
+The decks, LVS, routing, gate simulation, goals and the other checks of
+the configuration were not run. They belong to the whole run of ``make
+signoff_eco``, whose record check will fail until a first run with
+``SIGNOFF_FLAGS=--record`` writes the configuration's figures. The
+round's own guards (an error when the repair changes a clock cell or a
+start cell is removed) were not seen to fail, since no round tripped
+them. ``scripts/eco_changes.py`` was seen to fail on a limit of 0.5% and
+on a DEF cut short. The base's build has stale stamps (its floorplan and
+placement were rebuilt after the final stage, and ``flow/config.mk``
+changed since), so ``make final`` would rebuild the base from the clock
+tree on; ``make eco_revision`` takes the base as it stands.
