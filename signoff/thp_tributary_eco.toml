@@ -103,7 +103,7 @@ reason = "no register has a field above bit 15, so the upper write data is ignor
 # The workload runs the core clock at the ECO period, where power and drop
 # are judged.
 [power]
-workload = "test=workload +period_ns=0.6757"
+workload = "test=workload,seed=1 +period_ns=0.6757"
 
 # ------------------------------------------------------------------------------
 # Freeze
