@@ -401,7 +401,8 @@ equiv_eco: $(ECO_FINAL)/$(DESIGN).v
 SIGNOFF_ECO         := signoff/thp_tributary_eco.toml
 SIGNOFF_ECO_OUT     := build/signoff_eco
 SIGNOFF_ECO_SUMMARY := $(SIGNOFF_ECO_OUT).summary
-SIGNOFF_ECO_RUN      = $(SIGNOFF_ENV) signoff run $(SIGNOFF_ECO) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_ECO_OUT) $(SIGNOFF_FLAGS)
+SIGNOFF_ECO_RUN      = $(SIGNOFF_ENV) signoff run $(SIGNOFF_ECO) -D layout=$(ECO_FINAL) -j $(SIGNOFF_JOBS) \
+    --out $(SIGNOFF_ECO_OUT) $(SIGNOFF_FLAGS)
 
 signoff_eco: SIGNOFF_SUMMARY = $(SIGNOFF_ECO_SUMMARY)
 signoff_eco: eco_revision
