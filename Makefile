@@ -443,8 +443,10 @@ include eco/config.mk
 # Each round starts from the saved database of the one before, round 1 from
 # the frozen base, and times the core clock at the ECO period. The base is
 # taken as make final left it and is never rebuilt here: its hash stands in
-# round 1's stamp, so that a new base runs every round again.
-ECO_ROUNDS   := 1 2
+# round 1's stamp, so that a new base runs every round again. On the base
+# of run r7 one round met the ECO period and a second changed no cell
+# (run e1), so one round is run.
+ECO_ROUNDS   := 1
 ECO_LAST     := $(ECO_BUILD)/round$(lastword $(ECO_ROUNDS))
 ECO_FINAL    := $(ECO_BUILD)/final
 ECO_SETTINGS := ECO_PERIOD=$(ECO_PERIOD) MACRO_LATE_DERATE=$(MACRO_LATE_DERATE)
@@ -459,7 +461,7 @@ eco_input = $(if $(filter 1,$(1)),$(ECO_BASE).odb,$(ECO_BUILD)/round$(word $(1),
 eco_stamp = $(if $(filter 1,$(1)),$(ECO_BUILD)/base.sha,$(call eco_input,$(1)))
 
 define eco_round
-$(ECO_BUILD)/round$(1)/inputs.sha: $(call eco_stamp,$(1)) eco/round$(1).tcl eco/round1.tcl eco/config.mk scripts/merge_gds.py $(LAYOUT_COMMON) FORCE
+$(ECO_BUILD)/round$(1)/inputs.sha: $(call eco_stamp,$(1)) eco/round$(1).tcl eco/config.mk scripts/merge_gds.py $(LAYOUT_COMMON) FORCE
 	$$(call stamp,$(ECO_SETTINGS))
 
 $(ECO_BUILD)/round$(1)/$(DESIGN).odb: $(ECO_BUILD)/round$(1)/inputs.sha
