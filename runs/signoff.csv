@@ -1,16 +1,16 @@
 name,figure,value
 thp_tributary,bench_symbols_per_cycle,32
-thp_tributary,cell_area_um2,22593.3
+thp_tributary,cell_area_um2,22509.8
 thp_tributary,core_area_um2,45853.5
 thp_tributary,die_area_um2,47775.7
 thp_tributary,excepted_endpoints,1134
 thp_tributary,exceptions,16
-thp_tributary,hold_slack_ns,0.009507
+thp_tributary,hold_slack_ns,0.009809
 thp_tributary,max_delays_ns,26.7605
 thp_tributary,period_ns,0.7042
-thp_tributary,power_mw,228.064
-thp_tributary,setup_slack_ns,0.017278
+thp_tributary,power_mw,227.594
+thp_tributary,setup_slack_ns,0.03105
 thp_tributary,symbol_rate_gbd,45.4416
 thp_tributary,synth_cells,123922
 thp_tributary,timed_endpoints,75218
-thp_tributary,wire_length_um,1.30762e+06
+thp_tributary,wire_length_um,1.32099e+06
