@@ -29,6 +29,9 @@ t2   ECO            4        +10.1 (-18.4)    0 (n/a)        +9.7       0       
 r4   sign-off       4        +17.3            0              +9.5       0         pass  26,339
 r5   sign-off       4        +17.3            0              +9.5       0         pass  26,339
 e0   ECO rounds     4        +28.8 (+0.3)     0 (0)          +7.9       0         0     n/a
+t3   clock tree     4        -18.8 (-47.3)    -0.42 (-18.1)  n/a        n/a       n/a   n/a
+r6   ECO            4        +23.7 (-4.8)     0 (-0.01)      +10.5      0         0     n/a
+r7   sign-off       4        +31.1 (-2.8)     0 (-0.01)      +9.8       0         pass  26,255
 ===  =============  =======  ===============  =============  =========  ========  ====  ===============
 
 Synthesis slack (s1) is the tool's own figure with ideal clocks and no
@@ -45,6 +48,13 @@ cells and macros. Run r5 is the first ``SIGNOFF PASS``. Run e0 gives the
 flow's figures after the second timing ECO round of the ECO revision on
 the layout of run r4, where hold is after the rounds.
 
-``runs/signoff.csv`` holds the main figures of run r5, as the sign-off
+Run t3 gives the tree that run r7 took (one gate a stage) at the clock
+tree stage on the new grid, with the other four trees in its record. Run
+r6 gives the flow's figures of the leaf-gate layout after the ECO stage,
+whose netlist the proof could not settle. Run r7 gives the sign-off
+command's figures at 704.2 ps and, in parentheses, the flow's at 675.7 ps
+after the ECO stage; it is the rebuilt base and the netlist freeze.
+
+``runs/signoff.csv`` holds the main figures of run r7 (run r5 before it), as the sign-off
 command wrote them with ``--record`` (``make signoff
 SIGNOFF_FLAGS=--record``); its record check holds later runs to them.
