@@ -12,13 +12,12 @@ the ECO revision at 675.7 ps (1.48 GHz). The two revisions have the same
 outline, pins and clock tree, so one floorplan of the chip serves both
 (section 9).
 
-The figures in these notes are those of the signed-off base revision. Run
-r4 built it from a clean checkout and wrote the hand-off views, the clock
-report and the list of scan chains. Run r5 is the whole sign-off run on
-the same build and ends in ``SIGNOFF PASS``. A base revision with a new
-clock tree and new straps over the register files is being built, and its
-runs will replace the figures of runs r4 and r5 in these notes. Each table
-names the run that its figures come from.
+The figures in these notes are those of the signed-off base revision of
+run r7, which rebuilt the base with a new clock tree and new straps over
+the register files and ended in ``SIGNOFF PASS``. Figures that were read
+from the hand-off views and the scan chains of the earlier signed-off base
+(runs r4 and r5) are marked so, and the views of run r7 replace them.
+Each table names the run that its figures come from.
 
 The table lists the hand-off views that ``make views`` writes to
 ``build/flow/views/``.
@@ -69,8 +68,8 @@ table gives the mean arrival in ps at each corner.
 ==========  ======  ======  ======  ====
 Clock       SS      TT      FF      Run
 ==========  ======  ======  ======  ====
-core_clk    342.5   262.7   219.0   r5
-reg_clk     79.1    59.1    48.3    r5
+core_clk    306.7   236.0   196.9   r7
+reg_clk     67.4    50.7    41.1    r7
 ==========  ======  ======  ======  ====
 
 The clock report gives the spread of the register sinks at SS and FF, with
@@ -79,15 +78,15 @@ the same driver. It has no TT figures. The table gives its figures in ps.
 ==========  ======  ======  ======  ======  ======  ====
 Clock       Corner  Min     Mean    Max     Spread  Run
 ==========  ======  ======  ======  ======  ======  ====
-core_clk    SS      325.0   339.7   363.9   38.8    r4
-core_clk    FF      207.4   216.5   230.9   23.5    r4
-reg_clk     SS      78.5    79.6    80.2    1.7     r4
-reg_clk     FF      47.6    48.5    49.0    1.4     r4
+core_clk    SS      288.5   305.6   337.3   48.9    r7
+core_clk    FF      185.2   194.8   227.4   42.2    r7
+reg_clk     SS      63.2    66.1    68.1    4.8     r7
+reg_clk     FF      38.3    40.4    42.4    4.1     r7
 ==========  ======  ======  ======  ======  ======  ====
 
 The report's mean lies within 3 ps of sign-off's at SS and FF, and the
 port budgets count from sign-off's. The worst clock pin slew at TT is
-23.7 ps against a limit of 60 ps (run r5).
+25.0 ps against a limit of 60 ps (run r7).
 
 2.3 Latency in the timing models
 --------------------------------
@@ -186,18 +185,17 @@ and FF (section 3.4).
 
 The tree holds the port registers close to the mean arrival, so that the
 budgets hold at each register. The table gives the farthest port register
-from the mean at each corner, against sign-off's limit of 5% of the period
-or 30 ps, whichever is more.
+from the mean at SS and FF in the flow's clock report, against 5% of the
+ECO period. Sign-off's own worst figure over all corners is 26.6 ps, within
+its limit of 5% of the period or 30 ps, whichever is more (run r7).
 
 ==========  ======  =========  ===============  ==========  ====
 Clock       Corner  Registers  From mean (ps)   Limit (ps)  Run
 ==========  ======  =========  ===============  ==========  ====
-core_clk    SS      453        15.9             35.2        r5
-core_clk    TT      453        12.3             35.2        r5
-core_clk    FF      453        14.7             35.2        r5
-reg_clk     SS      68         0.8              200         r5
-reg_clk     TT      68         0.9              200         r5
-reg_clk     FF      68         0.9              200         r5
+core_clk    SS      453        24.1             33.8        r7
+core_clk    FF      453        26.9             33.8        r7
+reg_clk     SS      68         2.8              200         r7
+reg_clk     FF      68         2.1              200         r7
 ==========  ======  =========  ===============  ==========  ====
 
 3.4 Hold at the ports
@@ -215,8 +213,8 @@ may take for their own hold and their skew to the block's mean.
 ==================================  =======  =======  =======  ====
 Slack (ps)                          SS       TT       FF       Run
 ==================================  =======  =======  =======  ====
-Setup, worst path                   17.3     102.9    137.2    r5
-Hold, worst path                    26.1     15.1     9.5      r5
+Setup, worst path                   31.1     99.5     134.7    r7
+Hold, worst path                    27.3     15.7     9.8      r7
 Output setup, worst output          74.5     166.7    218.6    r5
 Output hold, worst output           88.1     62.1     45.7     r5
 ==================================  =======  =======  =======  ====
@@ -331,19 +329,18 @@ table gives the drop that the block takes and what remains for the top.
 =====  ============  =======================================  ============  ====
 Rail   Block         Worst point                              Left for top  Run
 =====  ============  =======================================  ============  ====
-VDD    2.54%         ``taps[0].u_tap.rows[3].u_ram.u_macro``  0.46%         r5
-       (17.8 mV)                                              (3.2 mV)
-VSS    2.98%         ``taps[2].u_tap.rows[3].u_ram.u_macro``  0.02%         r5
-       (20.9 mV)                                              (0.1 mV)
+VDD    1.65%         row below the keep-out (x = 164.5 um)    1.35%         r7
+       (11.6 mV)                                              (9.4 mV)
+VSS    2.07%         ``taps[2].u_tap.rows[3].u_ram.u_macro``  0.93%         r7
+       (14.5 mV)                                              (6.5 mV)
 =====  ============  =======================================  ============  ====
 
-The drop is static, at the 228.1 mW that the workload test draws at TT,
-with each register file counted at 1.5 mW (run r5). Four instances draw
-912.3 mW at that activity. On VSS the block uses nearly the whole limit,
-which leaves the top 0.1 mV between the chip's supply and the feed points.
-Both worst points lie on the top row of register files. The next base
-revision adds straps over the register files, and its run will give the
-new share.
+The drop is static, at the 227.6 mW that the workload test draws at TT,
+with each register file counted at its Liberty power plus 1.5 mW (run r7).
+Four instances draw about 910 mW at that activity. The worst VSS point lies
+on the top row of register files, and the worst VDD point on the row below
+the keep-out, whose rails reach east of the keep-out's west edge from the
+west.
 
 6 Resets and register port
 ==========================
