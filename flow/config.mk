@@ -233,7 +233,11 @@ export SKEW_BUFFER       = BUFx2_ASAP7_75t_L
 # and none that would leave an endpoint under VT_SLACK_FLOOR (ps). The
 # floor is above the 28.5 ps between the base and ECO periods, so no path
 # that the ECO revision must close is slowed. Two points of the
-# specification's 32% are left to the ECO rounds.
+# specification's 32% (about 3,100 cells) are left to the ECO rounds. The
+# base's repair at the ECO period comes first, since it is not counted in
+# the ECO revision's 4%: on the base of run r7 it left 2.75 ps, and the ECO
+# round of run e1 then took five cells to SLVT and two to LVT, so the split
+# leaves the ECO revision far more room than it used.
 export VT_SLVT_SHARE     = 30
 export VT_SLACK_FLOOR    = 30
 export VT_BATCH          = 4000
