@@ -32,6 +32,7 @@ e0   ECO rounds     4        +28.8 (+0.3)     0 (0)          +7.9       0       
 t3   clock tree     4        -18.8 (-47.3)    -0.42 (-18.1)  n/a        n/a       n/a   n/a
 r6   ECO            4        +23.7 (-4.8)     0 (-0.01)      +10.5      0         0     n/a
 r7   sign-off       4        +31.1 (-2.8)     0 (-0.01)      +9.8       0         pass  26,255
+e1   ECO rounds     4        (+2.1)           (0)            +9.8       0         0     n/a
 ===  =============  =======  ===============  =============  =========  ========  ====  ===============
 
 Synthesis slack (s1) is the tool's own figure with ideal clocks and no
@@ -53,7 +54,9 @@ tree stage on the new grid, with the other four trees in its record. Run
 r6 gives the flow's figures of the leaf-gate layout after the ECO stage,
 whose netlist the proof could not settle. Run r7 gives the sign-off
 command's figures at 704.2 ps and, in parentheses, the flow's at 675.7 ps
-after the ECO stage; it is the rebuilt base and the netlist freeze.
+after the ECO stage; it is the rebuilt base and the netlist freeze. Run
+e1 gives the flow's figures at 675.7 ps of the ECO revision built on it by
+one round, where hold is after the round.
 
 ``runs/signoff.csv`` holds the main figures of run r7 (run r5 before it), as the sign-off
 command wrote them with ``--record`` (``make signoff
