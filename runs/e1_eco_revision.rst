@@ -72,25 +72,38 @@ marks the seven cells (``make eco_picture``).
 4 Sign-off
 ==========
 
-The whole run's lines are quoted below as far as it had gone when this
-record was written.
+The whole run (``make signoff_eco SIGNOFF_FLAGS=--record``, four jobs,
+108 minutes) passed every check but one goal:
 
 .. code-block:: text
 
-   PASS  lock         1 of 1 items passed, 0 s
-   PASS  design       14 of 14 items passed, 158 s
-   PASS  bench        16 of 16 items passed, 198 s
-   PASS  equiv        6 of 6 items passed, 851 s
    PASS  frozen       6 of 6 items passed, 1071 s
-   PASS  crossings    5 of 5 items passed, 1273 s
+   PASS  rtl          7 of 7 items passed, 2477 s
+   PASS  power        4 of 4 items passed, 2601 s
+   PASS  slack        36 of 36 items passed, 3061 s
+   PASS  ir           2 of 2 items passed, 3603 s
+   PASS  drc          3 of 3 items passed, 4970 s
+   PASS  clocks       16 of 16 items passed, 5112 s
+   PASS  routing      6 of 6 items passed, 6148 s
+   PASS  mutants      2 of 2 items passed, 6494 s
+   FAIL  goals        4 of 5 items passed, 0 s
+         eco_symbol_rate_gbd: 47.358 (at least 47.36)
+   SIGNOFF FAIL thp_tributary-eco (not signed off): 28 passed; failed: goals
 
-An earlier run of the ``frozen`` and ``power`` checks alone on the same
-layout passed (6 of 6 and 4 of 4 items).
+Its figures: setup +6.0 ps at SS at 675.7 ps, hold +9.5 ps at FF, static
+drop 1.72% on VDD and 2.14% on VSS at 235.8 mW of workload power at the
+ECO period (the base, run r7: 1.65% and 2.07% at 227.6 mW), 7 cells
+resized by the frozen check's count (its Vt swaps), none added or moved.
+The run wrote the revision's figures to ``runs/signoff.csv``.
+
+The failing goal was the configuration's own: 32 symbols at 0.6757 ns are
+47.3583 GBd, and the bound had been written as 47.36, the quotient rounded
+up. It is now 47.358, the quotient cut at the third decimal. A run of the
+bench, sdc and goals checks alone followed; the whole run was not repeated
+in this session.
 
 5 Not checked
 =============
 
-The verdict of the whole run, and with it sign-off's setup slack at
-675.7 ps and the static drop at the ECO period's workload power, were not
-known when this record was written. The release bars (``signoff run
---release``) were not run.
+A whole run with the corrected goal, and the release bars (``signoff run
+--release``), were not run. The views of the ECO revision were not built.
