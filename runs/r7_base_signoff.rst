@@ -88,11 +88,22 @@ extraction, with hold at FF 9.9 ps to spare:
        u_base -> u_candidates                            2     -2.22 ps
    SLVT before: 47311 of 155899 logic cells (30.35%)
 
-Sign-off's slack at 675.7 ps was not run on this layout; it was run on the
-ECO revision (run e1).
+Sign-off's slack check alone on this layout with the functional mode at
+675.7 ps (``signoff run signoff/thp_tributary_eco.toml -D
+layout=build/flow/final --only slack``) passed, with no failing endpoint:
+
+.. code-block:: text
+
+   figures: period_ns=0.6757 setup_slack_ns=0.00255 hold_slack_ns=0.009809
+
+Sign-off reads the frozen base 5.3 ps better than the flow at the ECO
+period, so the ECO round's seven Vt swaps mend the flow's own misses. The
+static drop at the ECO period was measured on the ECO revision (run e1),
+whose layout differs from this one by those seven cells: 1.72% on VDD and
+2.14% on VSS at 235.8 mW.
 
 5 Not checked
 =============
 
-The drop at 675.7 ps on this layout itself, and sign-off's setup at 675.7
-ps on it. The views of the ECO revision were not built in this run.
+The drop at 675.7 ps on this layout itself (it was measured on the ECO
+revision). The views of the ECO revision were not built in this run.
