@@ -19,7 +19,7 @@ taken from sign-off's own mutated netlist.
   one mutant on, under the same random legal stimulus, with every output
   compared in every cycle of its clock.
 - The new clock gate check ``tests/clock_gate_tb.sv`` (``make gatecheck``)
-  on the RTL and on each hand-made mutant, in Poppy, and once in Verilator
+  on the RTL and on each hand-made mutant, in the simulator, and once in Verilator
   on the RTL.
 
 2 Result
@@ -154,12 +154,12 @@ from 1 to 47 cycles either, nor with the changing master.
 4 Checks seen to fail
 =====================
 
-``make gatecheck`` passes on the RTL, in Poppy and in Verilator::
+``make gatecheck`` passes on the RTL, in the simulator and in Verilator::
 
     CHECK clock gates 170, 191 reset cycles, 53 idle cycles, 1 gates open at most in an idle cycle
     GATECHECK PASS
 
-On the hand-made mutants (scratch copies of ``rtl/``), in Poppy:
+On the hand-made mutants (scratch copies of ``rtl/``), in the simulator:
 
 =======  ==========================================================================================  ========
 Mutant   First error                                                                                 Verdict
@@ -194,7 +194,7 @@ mutant check took 807 s against 608 s::
             note: survivor 110 (control): rtl/thp_candidates.v:47: u_candidates.valid_second stuck at 1
 
 with ``all`` at 29 of 30 (96.7%) and ``control`` at 16 of 20 (80%).
-``make bench`` ended in ``BENCH PASS`` for all 12 runs in Poppy.
+``make bench`` ended in ``BENCH PASS`` for all 12 runs in the simulator.
 
 6 Not done
 ==========
