@@ -12,31 +12,41 @@ the ECO revision at 675.7 ps (1.48 GHz). The two revisions have the same
 outline, pins and clock tree, so one floorplan of the chip serves both
 (section 9).
 
-The figures in these notes are those of the signed-off base revision of
-run r7, which rebuilt the base with a new clock tree and new straps over
-the register files and ended in ``SIGNOFF PASS``. Figures that were read
-from the hand-off views and the scan chains of the earlier signed-off base
-(runs r4 and r5) are marked so, and the views of run r7 replace them.
-Each table names the run that its figures come from.
+The figures in these notes come from run v1, the release build, which
+rebuilt both revisions from an empty build folder and signed them off.
+Its base layout is the same as that of run r7, the netlist freeze. Each
+table names the run that its figures come from.
 
-The table lists the hand-off views that ``make views`` writes to
-``build/flow/views/``.
+``make views`` writes the hand-off views of the base revision to
+``build/flow/views/`` and those of the ECO revision to
+``build/eco_revision/views/``. The table lists the files of one revision,
+where REV is ``base`` or ``eco``.
 
-==========================  ===================================================
-File                        Content
-==========================  ===================================================
-thp_tributary.lef           abstract with the signal pins and the M9 supply pins
-thp_tributary.gds           layout, with the 16 register files as empty cells
-thp_tributary.v             netlist without physical cells
-thp_tributary_physical.v    netlist with supplies and physical cells
-thp_tributary_ss.lib        timing model at SS, functional mode
-thp_tributary_ff.lib        timing model at FF, functional mode
-thp_tributary_ss.spef       parasitics (the FF file is a copy, as the kit has
-                            one set of RC rules)
-thp_tributary_func.sdc      functional constraints, resolved on the built tree
-thp_tributary_shift.sdc     scan shift constraints, resolved on the built tree
-thp_tributary_pins.txt      each pin's edge, layer and position
-==========================  ===================================================
+================================  ==============================================
+File                              Content
+================================  ==============================================
+thp_tributary.lef                 abstract with the signal pins and the M9 supply
+                                  pins
+thp_tributary.gds                 layout, with the 16 register files as empty
+                                  cells
+thp_tributary.v                   netlist without physical cells
+thp_tributary_physical.v          netlist with supplies and physical cells
+thp_tributary_ss.spef             parasitics at SS
+thp_tributary_ff.spef             parasitics at FF, a copy of the SS file, as
+                                  the kit has one set of RC rules
+thp_tributary_func.sdc            functional constraints, resolved on the built
+                                  tree
+thp_tributary_shift.sdc           scan shift constraints, resolved on the built
+                                  tree
+thp_tributary_REV_func_ss.lib     timing model, functional mode, SS
+thp_tributary_REV_func_ff.lib     timing model, functional mode, FF
+thp_tributary_REV_shift_ss.lib    timing model, scan shift mode, SS
+thp_tributary_REV_shift_ff.lib    timing model, scan shift mode, FF
+thp_tributary_pins.txt            each pin's edge, layer and position
+================================  ==============================================
+
+The abstract and the pin list are the same files in both revisions
+(run v1).
 
 The register file ``fakeregfile_64x64`` has no layout in the kit. Its 16
 instances stay empty cells in the GDS, and the chip's GDS merge must allow
@@ -50,8 +60,8 @@ them as the block's merge does.
 
 ``core_clk`` and ``reg_clk`` are asynchronous to each other. Both enter on
 M5 near the middle of the south edge, ``core_clk`` at x = 86.700 um and
-``reg_clk`` at x = 85.884 um (run r4), and each feeds one tree of its own.
-The core tree reaches 18,107 registers and the register tree 71 (run r4).
+``reg_clk`` at x = 85.884 um, and each feeds one tree of its own. The
+core tree reaches 18,107 registers and the register tree 71 (run v1).
 In the functional mode ``reg_clk`` has a period of 4.0 ns, and in the scan
 shift mode both clocks run at 10 ns (design specification, section 6.1).
 
@@ -107,11 +117,14 @@ clock pin.
 Clock       Model   Least path (ps)   Greatest path     Pin (fF)      Run
                                       (ps)
 ==========  ======  ================  ================  ============  ====
-core_clk    SS      301.1             351.4             5.47          r4
-core_clk    FF      197.3             227.3             5.72          r4
-reg_clk     SS      59.9              63.8              5.43          r4
-reg_clk     FF      40.6              43.3              5.68          r4
+core_clk    SS      268.6             329.9             3.95          v1
+core_clk    FF      177.9             226.1             4.20          v1
+reg_clk     SS      53.8              60.5              3.04          v1
+reg_clk     FF      35.2              40.2              3.29          v1
 ==========  ======  ================  ================  ============  ====
+
+The figures are the same in all eight models of both revisions, and
+``scripts/model_figures.py`` reads them from the models (run v1).
 
 3 Ports and budgets
 ===================
@@ -124,29 +137,31 @@ arrival at the block's port registers (section 2.2). At the top it is the
 time left between the edge at those registers and the block's pin. The
 minimum delay is zero on all budgeted ports (section 3.4). The table
 gives the budgets in the functional mode at the period of each revision,
-and in the scan shift mode. The base figures are those of the resolved
-hand-off constraints of run r4, and the ECO figures follow from the same
-shares (interface specification, section 1).
+and in the scan shift mode, as the resolved hand-off constraints of each
+revision give them (run v1). The shares are those of the interface
+specification, section 1.
 
-=================================  ========  =======  =====  =========  ======  ======
-Ports                              Clock     Dir      Share  Base       ECO     Shift
-=================================  ========  =======  =====  =========  ======  ======
-``sym_*``                          core_clk  in       40%    281.7 ps   270 ps  4.0 ns
-``err_*``                          core_clk  in       55%    387.3 ps   372 ps  4.0 ns
-``dac_*``                          core_clk  out      45%    316.9 ps   304 ps  4.0 ns
-``reg_*``                          reg_clk   in, out  n/a    2.0 ns     2.0 ns  4.0 ns
-``scan_in``, ``scan_out`` 0 to 62  core_clk  in, out  40%    281.7 ps   270 ps  4.0 ns
-``scan_in``, ``scan_out`` 63       reg_clk   in, out  40%    1.6 ns     1.6 ns  4.0 ns
-=================================  ========  =======  =====  =========  ======  ======
+=================================  ========  =======  =====  =========  =========  ======
+Ports                              Clock     Dir      Share  Base       ECO        Shift
+=================================  ========  =======  =====  =========  =========  ======
+``sym_*``                          core_clk  in       40%    281.7 ps   270.3 ps   4.0 ns
+``err_*``                          core_clk  in       55%    387.3 ps   371.6 ps   4.0 ns
+``dac_*``                          core_clk  out      45%    316.9 ps   304.1 ps   4.0 ns
+``reg_*``                          reg_clk   in, out  n/a    2.0 ns     2.0 ns     4.0 ns
+``scan_in``, ``scan_out`` 0 to 62  core_clk  in, out  40%    281.7 ps   270.3 ps   4.0 ns
+``scan_in``, ``scan_out`` 63       reg_clk   in, out  40%    1.6 ns     1.6 ns     4.0 ns
+=================================  ========  =======  =====  =========  =========  ======
 
 In the shift mode every port has 40% of the 10 ns period, counted from the
 mean arrival of the clock in the table. The resets have no budget, because
-they are asynchronous (section 6.1), and neither has ``scan_en``, which is
-held constant in each mode (section 7.2).
+they are asynchronous (section 6.1). ``scan_en`` carries the 40% budget of
+the core inputs in the constraints, but each mode holds it constant, so no
+path from it is timed (section 7.2).
 
 In the resolved constraints the mean arrival is carried by a reference
-register that sits at it, ``u_base.q_rows[1682]`` for ``core_clk`` and
-``u_regs.xfer_wdata[0]`` for ``reg_clk`` (run r4).
+register that sits at it, ``u_coef.weight_stage[7].recursion.middle.weights[1]``
+for ``core_clk`` and ``u_reg_reset.first`` for ``reg_clk``, in both
+revisions (run v1).
 
 3.2 Drivers and loads
 ---------------------
@@ -155,18 +170,18 @@ The block was timed with a ``BUFx2_ASAP7_75t_L`` driving each input, the
 clock ports included, 12 fF on each ``dac_*`` output and 4 fF on
 ``reg_ack``, ``reg_rdata`` and ``scan_out``. The DAC outputs carry the
 larger load because the serializer sits across the PLL. Inside the block
-each switching input has a ``BUFx2_ASAP7_75t_L`` beside its pin. The data
-inputs present at most 2.3 fF at SS, and ``err_sign[20]`` 6.1 fF (run r4).
-A weaker driver or a larger
-load than assumed uses up budget, and the timing models take the top's own
-drivers and loads (section 8.1).
+each switching input has a ``BUFx2_ASAP7_75t_L`` beside its pin. In the
+SS models the data inputs present at most 1.9 fF, except ``err_sign[20]``,
+which presents 7.9 fF (8.3 fF at FF) (run v1). A weaker driver or a larger load than assumed
+uses up budget, and the timing models take the top's own drivers and loads
+(section 8.1).
 
 3.3 Port registers
 ------------------
 
 The port registers are those that a budgeted port reaches with no other
 register between. There are 453 on ``core_clk`` and 68 on ``reg_clk``
-(run r5). Each interface's registers sit in the unit that the table
+(run v1). Each interface's registers sit in the unit that the table
 names, on the side of its pins (design specification, section 9).
 
 =============  ======================================  ==============================
@@ -229,29 +244,32 @@ At the top the ports are timed with the models, whose windows count from
 the edge at the block's clock pin. The table gives the greatest setup and
 hold of each group of inputs, with a 20 ps transition on the clock and
 the data pins. A negative setup lets the data arrive after the edge, and a
-negative hold lets it change before the edge.
+negative hold lets it change before the edge. The error row holds the
+inputs that the block reads (section 6.2). The figures of this table and
+the next are the same in both revisions and both modes; they were read
+from the models with ``scripts/model_figures.py`` (run v1).
 
 ===============================  ========  ========  ========  ========  ====
 Inputs                           SS setup  SS hold   FF setup  FF hold   Run
 ===============================  ========  ========  ========  ========  ====
-``sym_valid``, ``sym_level``     -4.2      210.4     -27.0     157.1     r4
-``err_valid``, ``err_sign``      -94.8     226.7     -68.7     153.9     r4
-``reg_*`` inputs                 433.7     3.7       193.8     13.0      r4
-``scan_in`` 0 to 62              -65.8     217.3     -83.1     159.5     r4
-``scan_in`` 63                   178.4     -95.9     83.2      -47.9     r4
+``sym_valid``, ``sym_level``     -5.8      189.8     -24.5     141.2     v1
+``err_valid``, ``err_sign``      -62.4     204.0     -45.1     135.4     v1
+``reg_*`` inputs                 366.0     -24.2     171.8     -0.6      v1
+``scan_in`` 0 to 62              -12.6     177.5     -53.9     138.8     v1
+``scan_in`` 63                   265.5     -170.5    108.7     -69.7     v1
 ===============================  ========  ========  ========  ========  ====
 
 The next table gives the earliest and the latest clock-to-output of each
 group of outputs, with a 20 ps transition on the clock pin, 12 fF on
-``dac_*`` and 4 fF on the others.
+``dac_*`` and 4 fF on the others beyond the pin's own capacitance.
 
 ===============================  ========  ========  ========  ========  ====
 Outputs                          SS early  SS late   FF early  FF late   Run
 ===============================  ========  ========  ========  ========  ====
-``dac_valid``, ``dac_sample``    397.6     585.1     250.4     345.0     r4
-``reg_ack``, ``reg_rdata``       170.9     223.6     94.7      115.7     r4
-``scan_out`` 0 to 62             437.1     600.0     263.4     343.6     r4
-``scan_out`` 63                  275.7     292.4     145.4     151.6     r4
+``dac_valid``, ``dac_sample``    389.2     555.4     243.6     329.6     v1
+``reg_ack``, ``reg_rdata``       171.9     266.7     92.7      132.5     v1
+``scan_out`` 0 to 62             396.2     559.5     241.4     353.6     v1
+``scan_out`` 63                  272.2     288.3     141.8     147.9     v1
 ===============================  ========  ========  ========  ========  ====
 
 4 Outline, keep-out and pins
@@ -267,15 +285,15 @@ holds no cells of the block and no routing on M1 to M5. The M5 blockage
 reaches 0.12 um further west and south (from x = 117.384 um and
 y = 221.064 um), so that no M5 strap end of the block comes near the
 square. Layers M6 to M9 are not kept out, and the block's supply straps on
-M6 to M9 cross the square. These are the blockages of run r4's final
-layout.
+M6 to M9 cross the square. These are the blockages of both revisions' final
+layouts (run v1).
 
 4.2 Pins
 --------
 
 Each signal pin is a shape 0.024 um wide reaching 0.084 um into the
 outline. Pins on the west and east edges are on M4, those on the north and
-south edges on M5. The table gives the pin edges of run r4, and the pin
+south edges on M5. The table gives the pin edges of run v1, and the pin
 list gives each pin's position.
 
 =======================================  ====  =====  =====  =====================
@@ -300,7 +318,7 @@ pin of the block faces the square.
 
 The block's grid ends in a mesh on M8 and M9, with one VDD and one VSS
 strap in each pitch. The top connects to it on M9, whose straps are the
-supply pins of the abstract. The table gives the mesh as built in run r4.
+supply pins of the abstract. The table gives the mesh as built in run v1.
 
 =====  ==========  ==========  ==========  ===========  ==============================
 Layer  Direction   Width (um)  Pitch (um)  Offset (um)  Straps
@@ -313,7 +331,7 @@ M9     vertical    1.6         10.8        6.0          15 VDD and 16 VSS, y 2.1
 The block's static drop was computed with ideal supplies at feed points
 that stand for the top's grid. There is one point every 21.6 um along each
 M9 strap, from y = 12.951 um, and none inside the keep-out, which gives 180
-points on VDD and 193 on VSS (run r5). The points are listed in the
+points on VDD and 193 on VSS (run v1). The points are listed in the
 sign-off configuration's feed file, ``signoff/thp_tributary.feeds.toml``.
 The top's grid must join each M9 strap at these points, or more densely,
 for the block's figures to hold.
@@ -407,7 +425,7 @@ The block reads ``err_sign`` bits 4, 12, 20 and 28 and ``reg_wdata`` bits
 ----------
 
 The block has 64 mux-scan chains, each of one clock. Chain n runs from
-``scan_in[n]`` to ``scan_out[n]``. The table gives the chains of run r4's
+``scan_in[n]`` to ``scan_out[n]``. The table gives the chains of run v1's
 final layout, whose order the flow writes to
 ``build/flow/final/scan_chains.tsv``.
 
@@ -422,8 +440,9 @@ Chains      Ports                     Clock           Flip-flops a chain
 
 The chains hold 18,178 flip-flops, the longest 288. Each scan flip-flop
 stores the complement of its scan input, so a chain of odd length returns
-its data inverted. The scan shift test of run r4 passed through all 64
-chains of the final netlist with this rule.
+its data inverted. The scan shift test of run v1 passed through all 64
+chains of the base revision's final netlist with this rule. The ECO
+revision changes no connection, so its chains are the same.
 
 7.2 Scan enable
 ---------------
@@ -446,16 +465,29 @@ with ``scan_en`` low is timed as the functional mode.
 8.1 Timing models
 -----------------
 
-There is one Liberty model a corner, SS and FF, and each must be read at
-its own corner only. Each was written in a session with that corner
-alone, because with both corners loaded the fast model took the slow
-corner's least period. There is no TT model. The SS model gives
-``core_clk`` a least period of 704.2 ps (run r4), so the base models serve
-the base period only.
+Each revision has four Liberty models, one for each mode and corner
+(section 1). Each must be read at its own corner only. Each was written in
+a session with that mode and corner alone, because with several corners
+loaded the fast model took the slow corner's delays. There is no TT model.
+The table gives the least period of ``core_clk`` that each model states.
 
-The models are of the functional mode, with ``scan_en`` held low. The
-shift mode has no model, and the top times it on the netlist with the
-parasitics and the hand-off shift constraints.
+==========  ======  ======  =========  =========  ====
+Revision    Mode    Corner  Least      Limit of   Run
+                            period     use
+==========  ======  ======  =========  =========  ====
+base        func    SS      704.2 ps   704.2 ps   v1
+base        func    FF      517.1 ps   704.2 ps   v1
+ECO         func    SS      675.7 ps   675.7 ps   v1
+ECO         func    FF      517.1 ps   675.7 ps   v1
+both        shift   SS      709.2 ps   10 ns      v1
+both        shift   FF      517.1 ps   10 ns      v1
+==========  ======  ======  =========  =========  ====
+
+A base model therefore serves the base period only, and a chip that runs
+``core_clk`` at 675.7 ps uses the ECO models. The shift models hold the
+scan shift constraints, with ``scan_en`` high and both clocks at 10 ns, and
+their least period at SS does not bound the shift. The functional models
+hold ``scan_en`` low.
 
 The models were written from the functional constraints without their
 driving cell, since a driver on a clock port would go into every arc of
@@ -478,8 +510,10 @@ not open the keep-out, whose free layers (M1 to M5) are those of section
 9 Revisions
 ===========
 
-The ECO revision differs from the base only by timing ECO rounds of
-sizing and buffering on data paths. The table gives what changes between
+The ECO revision is the base's routed database after one timing ECO
+round, which moved seven cells to another threshold voltage (two RVT
+cells to LVT and five LVT cells to SLVT) and added, moved or resized
+nothing else (run v1, as in run e1). The table gives what changes between
 the two revisions and what stays.
 
 ===============================  ================================================
@@ -488,15 +522,20 @@ Item                             ECO revision against the base
 ``core_clk`` period              675.7 ps (1.48 GHz) against 704.2 ps (1.42 GHz)
 Functional constraints           the core period, and with it the budgets of
                                  section 3.1
-Timing models                    new models at SS and FF
-Netlist                          sizing and buffering on data paths
-Layout                           at most 4% of instances changed
+Timing models                    own models, with the port figures of
+                                 section 3.4 and the tree paths of section 2.3
+                                 unchanged
+Netlist                          the cell types of seven instances
+Layout                           seven cells, 0.004% of 155,915 instances
+SLVT share                       30.35% against 30.35% (limit 32%)
+Static drop                      VDDFIG against the base's 1.65% VDD and
+                                 2.07% VSS (section 5.2)
 ``reg_clk`` and the shift mode   unchanged
 Outline, pins and abstract       identical
 Clock tree                       identical
-Function                         identical
+Function                         identical, proved against the RTL
 ===============================  ================================================
 
-The ECO revision is not built yet. Its insertion delays, port slack,
-static drop and timing models come with its run. A chip that runs at
-1.48 GHz must meet the ECO budgets of section 3.1.
+The ECO revision's static drop is higher because sign-off draws the
+workload's power at the shorter period. A chip that runs at 1.48 GHz
+must meet the ECO budgets of section 3.1.
