@@ -107,3 +107,4 @@ in this session.
 
 A whole run with the corrected goal, and the release bars (``signoff run
 --release``), were not run. The views of the ECO revision were not built.
+Run v1 later made all three on a rebuild of the same layout.

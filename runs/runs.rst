@@ -33,6 +33,7 @@ t3   clock tree     4        -18.8 (-47.3)    -0.42 (-18.1)  n/a        n/a     
 r6   ECO            4        +23.7 (-4.8)     0 (-0.01)      +10.5      0         0     n/a
 r7   sign-off       4        +31.1 (-2.8)     0 (-0.01)      +9.8       0         pass  26,255
 e1   ECO rounds     4        (+2.1)           (0)            +9.8       0         0     n/a
+v1   release        4        +31.1 (+6.0)     0 (0)          +9.8       0         pass  26,255
 ===  =============  =======  ===============  =============  =========  ========  ====  ===============
 
 Synthesis slack (s1) is the tool's own figure with ideal clocks and no
@@ -58,6 +59,14 @@ after the ECO stage; it is the rebuilt base and the netlist freeze. Run
 e1 gives the flow's figures at 675.7 ps of the ECO revision built on it by
 one round, where hold is after the round.
 
-``runs/signoff.csv`` holds the main figures of run r7 (run r5 before it), as the sign-off
-command wrote them with ``--record`` (``make signoff
-SIGNOFF_FLAGS=--record``); its record check holds later runs to them.
+Run v1 is the release build: both revisions rebuilt from an empty build
+folder at commit 11330d9 and signed off with the release bars. It gives
+the sign-off command's figures of the base at 704.2 ps and, in
+parentheses, of the ECO revision at 675.7 ps, with the hold and area of
+the base.
+
+``runs/signoff.csv`` holds the main figures of run r7 for the base and of
+run e1 for the ECO revision (run r5 before them), as the sign-off command
+wrote them with ``--record`` (``make signoff SIGNOFF_FLAGS=--record``);
+its record check holds later runs to them, and run v1 passed it in both
+configurations.
