@@ -78,25 +78,29 @@ table gives the mean arrival in ps at each corner.
 ==========  ======  ======  ======  ====
 Clock       SS      TT      FF      Run
 ==========  ======  ======  ======  ====
-core_clk    306.7   236.0   196.9   r7
-reg_clk     67.4    50.7    41.1    r7
+core_clk    306.7   236.0   196.9   v1
+reg_clk     67.4    50.7    41.1    v1
 ==========  ======  ======  ======  ====
 
+The arrivals are the same in both revisions and in both modes, and the
+same as in run r7.
+
 The clock report gives the spread of the register sinks at SS and FF, with
-the same driver. It has no TT figures. The table gives its figures in ps.
+the same driver, on the base revision. It has no TT figures. The table
+gives its figures in ps.
 
 ==========  ======  ======  ======  ======  ======  ====
 Clock       Corner  Min     Mean    Max     Spread  Run
 ==========  ======  ======  ======  ======  ======  ====
-core_clk    SS      288.5   305.6   337.3   48.9    r7
-core_clk    FF      185.2   194.8   227.4   42.2    r7
-reg_clk     SS      63.2    66.1    68.1    4.8     r7
-reg_clk     FF      38.3    40.4    42.4    4.1     r7
+core_clk    SS      288.5   305.6   337.3   48.9    v1
+core_clk    FF      185.2   194.8   227.4   42.2    v1
+reg_clk     SS      63.2    66.1    68.1    4.8     v1
+reg_clk     FF      38.3    40.4    42.4    4.1     v1
 ==========  ======  ======  ======  ======  ======  ====
 
 The report's mean lies within 3 ps of sign-off's at SS and FF, and the
 port budgets count from sign-off's. The worst clock pin slew at TT is
-25.0 ps against a limit of 60 ps (run r7).
+25.0 ps against a limit of 60 ps (run v1).
 
 2.3 Latency in the timing models
 --------------------------------
@@ -202,15 +206,16 @@ The tree holds the port registers close to the mean arrival, so that the
 budgets hold at each register. The table gives the farthest port register
 from the mean at SS and FF in the flow's clock report, against 5% of the
 ECO period. Sign-off's own worst figure over all corners is 26.6 ps, within
-its limit of 5% of the period or 30 ps, whichever is more (run r7).
+its limit of 5% of the period or 30 ps, whichever is more, in both
+revisions (run v1).
 
 ==========  ======  =========  ===============  ==========  ====
 Clock       Corner  Registers  From mean (ps)   Limit (ps)  Run
 ==========  ======  =========  ===============  ==========  ====
-core_clk    SS      453        24.1             33.8        r7
-core_clk    FF      453        26.9             33.8        r7
-reg_clk     SS      68         2.8              200         r7
-reg_clk     FF      68         2.1              200         r7
+core_clk    SS      453        24.1             33.8        v1
+core_clk    FF      453        26.9             33.8        v1
+reg_clk     SS      68         2.8              200         v1
+reg_clk     FF      68         2.1              200         v1
 ==========  ======  =========  ===============  ==========  ====
 
 3.4 Hold at the ports
@@ -225,20 +230,24 @@ the mean arrival plus the 8 ps hold uncertainty and the output hold slack
 in the table. That slack is the margin that the top's capturing registers
 may take for their own hold and their skew to the block's mean.
 
-==================================  =======  =======  =======  ====
-Slack (ps)                          SS       TT       FF       Run
-==================================  =======  =======  =======  ====
-Setup, worst path                   31.1     99.5     134.7    r7
-Hold, worst path                    27.3     15.7     9.8      r7
-Output setup, worst output          74.5     166.7    218.6    r5
-Output hold, worst output           88.1     62.1     45.7     r5
-==================================  =======  =======  =======  ====
+==================================  ========  =======  =======  =======  ====
+Slack (ps)                          Revision  SS       TT       FF       Run
+==================================  ========  =======  =======  =======  ====
+Setup, worst path                   base      31.1     99.5     134.7    v1
+Setup, worst path                   ECO       6.0      87.3     121.8    v1
+Hold, worst path                    base      27.3     15.7     9.8      v1
+Hold, worst path                    ECO       27.3     15.7     9.5      v1
+Output setup, worst output          base      101.2    185.1    227.7    v1
+Output setup, worst output          ECO       85.5     168.8    212.0    v1
+Output hold, worst output           base      86.6     60.7     43.6     v1
+Output hold, worst output           ECO       86.6     60.1     43.6     v1
+==================================  ========  =======  =======  =======  ====
 
 The worst setup path at TT and FF starts at ``err_valid``, and at SS it
 lies inside the block. The worst hold path lies inside the block, on a
-scan path of the output stage. The worst output setup is on
-``dac_sample[23]`` at all three corners, and the worst output hold is on
-``dac_sample[84]`` at SS and TT and on ``reg_rdata[24]`` at FF.
+scan path. The worst output setup is on ``dac_sample[159]`` at SS and on
+``dac_sample[23]`` at TT and FF, and the worst output hold is on
+``dac_sample[83]`` at SS and TT and on ``scan_out[59]`` at FF.
 
 At the top the ports are timed with the models, whose windows count from
 the edge at the block's clock pin. The table gives the greatest setup and
@@ -347,15 +356,19 @@ table gives the drop that the block takes and what remains for the top.
 =====  ============  =======================================  ============  ====
 Rail   Block         Worst point                              Left for top  Run
 =====  ============  =======================================  ============  ====
-VDD    1.65%         row below the keep-out (x = 164.5 um)    1.35%         r7
+VDD    1.65%         row below the keep-out (x = 164.5 um)    1.35%         v1
        (11.6 mV)                                              (9.4 mV)
-VSS    2.07%         ``taps[2].u_tap.rows[3].u_ram.u_macro``  0.93%         r7
+VSS    2.07%         ``taps[2].u_tap.rows[3].u_ram.u_macro``  0.93%         v1
        (14.5 mV)                                              (6.5 mV)
 =====  ============  =======================================  ============  ====
 
-The drop is static, at the 227.6 mW that the workload test draws at TT,
-with each register file counted at its Liberty power plus 1.5 mW (run r7).
-Four instances draw about 910 mW at that activity. The worst VSS point lies
+The drop is static, at the 227.6 mW that the workload test draws at TT at
+704.2 ps, with each register file counted at its Liberty power plus
+1.5 mW (run v1). Four instances draw about 910 mW at that activity. At
+675.7 ps the ECO revision draws 235.8 mW, and its drop is 1.72% on VDD
+(12.1 mV) and 2.14% on VSS (15.0 mV) at the same points, which leaves
+1.28% and 0.86% for the top (run v1). A chip that runs at 1.48 GHz must
+keep its own drop within those. The worst VSS point lies
 on the top row of register files, and the worst VDD point on the row below
 the keep-out, whose rails reach east of the keep-out's west edge from the
 west.
@@ -528,8 +541,8 @@ Timing models                    own models, with the port figures of
 Netlist                          the cell types of seven instances
 Layout                           seven cells, 0.004% of 155,915 instances
 SLVT share                       30.35% against 30.35% (limit 32%)
-Static drop                      VDDFIG against the base's 1.65% VDD and
-                                 2.07% VSS (section 5.2)
+Static drop                      1.72% VDD and 2.14% VSS against 1.65% and
+                                 2.07% (section 5.2)
 ``reg_clk`` and the shift mode   unchanged
 Outline, pins and abstract       identical
 Clock tree                       identical
@@ -538,4 +551,5 @@ Function                         identical, proved against the RTL
 
 The ECO revision's static drop is higher because sign-off draws the
 workload's power at the shorter period. A chip that runs at 1.48 GHz
-must meet the ECO budgets of section 3.1.
+must meet the ECO budgets of section 3.1 and the ECO revision's share of
+the drop.
