@@ -153,3 +153,34 @@ which both runs met. ``make signoff`` was not called as one command: its
 three parts ran in the order of section 1, the views beside the ECO
 revision's sign-off. The sign-off reports stay in the build folder and are
 quoted here.
+
+7 Release commit
+================
+
+A second build, of commit 526b956, which carries the release statement of
+the README, followed in a fresh clone with an empty build folder and no
+locked limits beside it: ``make signoff SIGNOFF_FLAGS=--release`` as one
+command, which built the base, ran its release run and own checks, built
+the ECO revision, ran its release run and checks, and wrote and checked
+the views of both. Every step passed, with the figures of section 4 and 3
+to the digit:
+
+.. code-block:: text
+
+   SIGNOFF PASS thp_tributary: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   PASS  floorplan check
+   PASS  SLVT share
+   PASS  four-state reset check
+   PASS  scan shift on the final netlist
+   PASS  clock report
+   PASS  register file derates
+   SIGNOFF PASS thp_tributary-eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   PASS  proof of the last round
+   PASS  SLVT share
+   PASS  instances changed
+   compare_views: PASS
+
+The lock check had nothing to compare in that clone, which has no copy of
+the locked limits beside it; in the build of section 1 it passed in both
+configurations. A CI run (``.ci/run``) on another clean clone of 526b956,
+with an empty home folder, passed 11 of 11 steps in 20 minutes beside it.
