@@ -35,14 +35,16 @@ MACRO_MODELS := tb/models/fakeregfile_64x64.v
 # Flow settings
 # ------------------------------------------------------------------------------
 
-# Periods of the two revisions. Synthesis and layout repair aim at the ECO
-# period, and the signed-off SDC gives the base period when read without
-# CORE_CLK_PERIOD.
-BASE_PERIOD := 704.2
-ECO_PERIOD  := 675.7
+# Periods (ps). The signed-off SDC gives the base period when read without
+# CORE_CLK_PERIOD. The base revision was synthesized and repaired toward
+# REPAIR_PERIOD and is frozen with it, so it stays 675.7 ps although the
+# ECO revision is timed at 675.6 ps, the 1.48 GHz period rounded down.
+BASE_PERIOD   := 704.2
+REPAIR_PERIOD := 675.7
+ECO_PERIOD    := 675.6
 
-FLOW_SETTINGS := ECO_PERIOD=$(ECO_PERIOD) MACRO_LATE_DERATE=$(MACRO_LATE_DERATE)
-LAYOUT_ENV    := CORE_CLK_PERIOD=$(ECO_PERIOD) MACRO_LATE_DERATE=$(MACRO_LATE_DERATE)
+FLOW_SETTINGS := REPAIR_PERIOD=$(REPAIR_PERIOD) MACRO_LATE_DERATE=$(MACRO_LATE_DERATE)
+LAYOUT_ENV    := CORE_CLK_PERIOD=$(REPAIR_PERIOD) MACRO_LATE_DERATE=$(MACRO_LATE_DERATE)
 
 # Sign-off reads the SDC as committed, without the flow's settings.
 SIGNOFF_ENV := env -u CORE_CLK_PERIOD -u MACRO_LATE_DERATE
@@ -94,7 +96,7 @@ $(FLOW)/synth/inputs.sha: design.json $(RTL) tools/synth.tcl constraints/func.sd
 	$(call stamp,$(FLOW_SETTINGS))
 
 $(FLOW)/synth/$(DESIGN).v: $(FLOW)/synth/inputs.sha
-	SYNTH_OUT=$(@D) SYNTH_PERIOD=$(ECO_PERIOD) SYNTH_MACRO_DERATE=$(MACRO_LATE_DERATE) \
+	SYNTH_OUT=$(@D) SYNTH_PERIOD=$(REPAIR_PERIOD) SYNTH_MACRO_DERATE=$(MACRO_LATE_DERATE) \
 	    THREADS=$(THREADS) $(SYNTH) 2>&1 | tee $(@D)/synth.log
 
 # The floorplan swaps the flip-flops through its scan hook. The scan stage
@@ -442,17 +444,18 @@ include eco/config.mk
 
 # Each round starts from the saved database of the one before, round 1 from
 # the frozen base, and times the core clock at the ECO period. The base is
-# taken as make final left it and is never rebuilt here: its hash stands in
-# round 1's stamp, so that a new base runs every round again. On the base
-# of run r7 one round met the ECO period and a second changed no cell
-# (run e1), so one round is run.
+# built by its own stages when it is missing, and its inputs are frozen, so
+# it comes out exactly as released. Its hash stands in round 1's stamp, so
+# that a new base runs every round again. On the base of run r7 one round
+# met the ECO period and a second changed no cell (run e1), so one round is
+# run.
 ECO_ROUNDS   := 1
 ECO_LAST     := $(ECO_BUILD)/round$(lastword $(ECO_ROUNDS))
 ECO_FINAL    := $(ECO_BUILD)/final
 ECO_SETTINGS := ECO_PERIOD=$(ECO_PERIOD) MACRO_LATE_DERATE=$(MACRO_LATE_DERATE)
 ECO_ENV      := CORE_CLK_PERIOD=$(ECO_PERIOD) ECO_PERIOD=$(ECO_PERIOD) MACRO_LATE_DERATE=$(MACRO_LATE_DERATE)
 
-$(ECO_BUILD)/base.sha: FORCE
+$(ECO_BUILD)/base.sha: $(ECO_BASE).odb $(ECO_BASE).def FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(ECO_BASE).odb $(ECO_BASE).def > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(ECO_BASE): frozen base changed"; fi

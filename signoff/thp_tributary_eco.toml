@@ -27,7 +27,7 @@ gds   = "$layout/thp_tributary.gds"
 [[mode]]
 name = "func"
 sdc  = ["constraints/func.sdc"]
-vars = { CORE_CLK_PERIOD = "675.7" }
+vars = { CORE_CLK_PERIOD = "675.6" }
 
 [[mode]]
 name = "shift"
@@ -103,7 +103,7 @@ reason = "no register has a field above bit 15, so the upper write data is ignor
 # The workload runs the core clock at the ECO period, where power and drop
 # are judged.
 [power]
-workload = "test=workload,seed=1 +period_ns=0.6757"
+workload = "test=workload,seed=1 +period_ns=0.6756"
 
 # ------------------------------------------------------------------------------
 # Freeze
@@ -118,17 +118,16 @@ reason = "the ECO revision changes only cell sizes, Vt and data-path buffers of 
 # Targets of the ECO revision
 # ------------------------------------------------------------------------------
 
+# 1.48 GHz is a period of 675.676 ps, so the ECO revision is timed at
+# 675.6 ps, the period rounded down, which carries 32 symbols at 47.365 GBd.
 [[goal]]
 figure = "period_ns"
-max    = 0.6757
+max    = 0.6756
 
-# 32 symbols at 0.6757 ns are 47.3583 GBd. The bound is that quotient cut
-# at the third decimal, because 47.36, the figure rounded up, lies above
-# what the ECO period gives and failed run e1.
 [[goal]]
 figure = "eco_symbol_rate_gbd"
 value  = "bench_symbols_per_cycle / period_ns"
-min    = 47.358
+min    = 47.36
 
 # Instances added, resized (Vt swaps too) or moved over the base. The frozen
 # check gives no count of the base's instances, so the 4% limit is held by
