@@ -37,7 +37,7 @@ The table gives the timing budgets of the functional mode. In the scan
 shift mode every port has 40% of the 10 ns period.
 
 ==============  ===========================  ===========================
-Interface       Base (704.2 ps)              ECO (675.7 ps)
+Interface       Base (704.2 ps)              ECO (675.6 ps)
 ==============  ===========================  ===========================
 sym_*           input delay 282 ps (40%)     input delay 270 ps
 dac_*           output delay 317 ps (45%)    output delay 304 ps

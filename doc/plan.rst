@@ -260,9 +260,15 @@ periods in each mode.
 ==========  ================  ================  =======================
 Clock       Base revision     ECO revision      Scan shift (``shift``)
 ==========  ================  ================  =======================
-core_clk    704.2 ps          675.7 ps          10 ns
+core_clk    704.2 ps          675.6 ps          10 ns
 reg_clk     4.0 ns            4.0 ns            10 ns
 ==========  ================  ================  =======================
+
+1.48 GHz is a period of 675.676 ps, so the ECO revision is timed at 675.6 ps,
+which carries 32 symbols at 47.365 GBd. The base revision was synthesized and
+its layout repaired against 675.7 ps, the ECO period as first set, and it is
+frozen with that setting. Its layout is therefore rebuilt exactly as
+released, and the 0.1 ps is closed by the ECO rounds.
 
 6.2 Resets
 ----------
@@ -279,7 +285,7 @@ covers the synchronizer (two cycles), the longest valid pipeline of the
 core (under 32 cycles, the error delay line included), and three
 ``reg_clk`` periods for the register port to see the core in reset. The
 first two run one after the other (at most 34 cycles) and the third runs
-beside them (18 cycles at 675.7 ps), so 48 cycles leave 14 in hand. A core
+beside them (18 cycles at 675.6 ps), so 48 cycles leave 14 in hand. A core
 reset alone
 
 - clears every valid bit, the block counter, the offset seeds, the symbol
@@ -364,9 +370,10 @@ level above the nearest free-running leaf, which clocks it within about
 buffers on those pins (section 8).
 
 The layout's last stage adds one buffer on the clock pin of a register that
-misses setup at the ECO period by less than 3 ps, where the paths that it
-launches keep 18 ps of setup slack at SS and the paths into it 15 ps of
-hold slack at FF in the functional mode (useful skew). Shift-mode hold is
+misses setup at the base's repair target of 675.7 ps by less than 3 ps,
+where the paths that it launches keep 18 ps of setup slack at SS and the
+paths into it 15 ps of hold slack at FF in the functional mode (useful
+skew). Shift-mode hold is
 left to sign-off. These buffers belong to the tree, which is frozen with
 the netlist. The ECO rounds keep every clock buffer and gate as it is and
 in place, and every clock net as routed. A register may take another size
@@ -436,8 +443,8 @@ pipeline.
 7.2 Reflection loop, stage by stage
 -----------------------------------
 
-The loop is pipelined for the ECO period of 675.7 ps, of which about 548 ps
-is left for logic and wire at the slow corner after 20 ps of uncertainty,
+The loop is pipelined for the ECO period (675.6 ps, and 675.7 ps in the
+base's synthesis and repair), of which about 548 ps is left for logic and wire at the slow corner after 20 ps of uncertainty,
 the flip-flop's clock-to-output and setup, and 5% OCV. Products, the tap sum
 and the base sum stay in carry-save form (three rows), with one
 carry-propagate add before the rounding to RS and one before the decisions.
