@@ -37,7 +37,7 @@ export SCAN_INSERT_TCL  ?=
 # the slow corner (TT to SS is about 1.35 on this kit). The SDC reads it.
 export MACRO_LATE_DERATE = 1.35
 
-# Periods in ps at which placement is reported: base and ECO revisions.
+# Periods in ps at which placement is reported: base and repair target.
 export REPORT_PERIODS    = 704.2 675.7
 
 # ==============================================================================
@@ -218,7 +218,8 @@ export RCX_RULES          = $(PLATFORM_DIR)/rcx_patterns.rules
 # SKEW_DELAY and the hold of every path into it SKEW_HOLD_DELAY, each plus
 # its margin. The buffer's delay is taken as 15 ps at SS and 10 ps at FF.
 # What is left gets one round of repair on the extracted wires. The period
-# is the ECO revision's: these buffers are the last level of the tree that
+# is the base's repair target (the Makefile's REPAIR_PERIOD), 0.1 ps above
+# the ECO revision's: these buffers are the last level of the tree that
 # the ECO revision keeps, and the base's own repair is not counted in the
 # ECO revision's 4% of changed instances.
 export SKEW_PERIOD       = 675.7
