@@ -239,7 +239,7 @@ PICTURE_RUN := openroad -no_init -threads $(THREADS) -exit
 PICTURE_DEF ?= $(FLOW)/final/$(DESIGN).def
 picture: doc/figures/floorplan.png
 
-doc/figures/floorplan.png: $(PICTURE_DEF) flow/picture.tcl flow/config.mk
+doc/figures/floorplan.png: $(PICTURE_DEF) flow/picture.tcl flow/units.tcl flow/config.mk
 	$(PICTURE_ENV) PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$@ $(PICTURE_RUN) flow/picture.tcl
 
 # Cells added, resized and moved between two layouts of the design

@@ -22,23 +22,11 @@ set block [ord::get_db_block]
 # Units
 # ==============================================================================
 
-# Synthesis flattened the netlist, so a unit is known only by the names of
-# its instances. Each unit becomes a module, and the module view colours
-# the modules from the GUI's own palette in the order they are made. The
-# order below is chosen so that neighbouring units differ, and the legend
-# colours repeat that palette.
-set units {
-    output          {u_output*}            {255 140 0}
-    "base sum"      {u_base*}              {255 215 0}
-    "reflection sum" {u_refl_sum*}         {0 255 0}
-    selection       {u_select*}            {148 0 211}
-    input           {u_input*}             {0 250 154}
-    taps            {taps*}                {220 20 60}
-    candidates      {u_candidates*}        {0 255 255}
-    coefficients    {u_coef*}              {0 191 255}
-    adaptation      {u_adapt*}             {0 0 255}
-    "register port" {u_regs* u_reg_cdc*}   {173 255 47}
-}
+# Each unit becomes a module, and the module view colours the modules from
+# the GUI's own palette in the order they are made. The order in the list
+# is chosen so that neighbouring units differ, and the legend colours
+# repeat that palette.
+source flow/units.tcl
 
 # ==============================================================================
 # Clock trunk
