@@ -161,7 +161,7 @@ $(FLOW)/final/$(DESIGN).odb: $(FLOW)/final/inputs.sha
 # Checks
 # ------------------------------------------------------------------------------
 
-.PHONY: bench equiv equiv_routed gate xcheck gatecheck check slvt early picture eco_picture scan_sim derate feeds ci versions
+.PHONY: bench equiv equiv_routed gate xcheck gatecheck check slvt early picture units eco_picture scan_sim derate feeds ci versions
 
 # The RTL instantiates kit cells (clock gates), whose models are copied
 # under build/ at run time.
@@ -241,6 +241,16 @@ picture: doc/figures/floorplan.png
 
 doc/figures/floorplan.png: $(PICTURE_DEF) flow/picture.tcl flow/units.tcl flow/config.mk
 	$(PICTURE_ENV) PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$@ $(PICTURE_RUN) flow/picture.tcl
+
+# Placement of each unit and the distance from each port to its registers,
+# for the final layout or UNITS_DEF. The report is written on every call.
+UNITS_DEF    ?= $(FLOW)/final/$(DESIGN).def
+UNITS_LIST   ?= flow/units.tcl
+UNITS_REPORT ?= $(FLOW)/units.rpt
+units: $(UNITS_DEF)
+	@mkdir -p $(dir $(UNITS_REPORT))
+	UNITS_DEF=$(UNITS_DEF) UNITS_LIST=$(UNITS_LIST) UNITS_REPORT=$(UNITS_REPORT) \
+	    openroad -no_init -threads $(THREADS) -exit scripts/unit_report.tcl
 
 # Cells added, resized and moved between two layouts of the design
 ECO_PICTURE ?= doc/figures/eco_changes.png
