@@ -18,13 +18,25 @@ foreach vt $::env(LIB_VTS) {
 }
 read_lef $platform/lef/$::env(MACRO_CELL).lef
 
+# The DEF reader answers a DEF without components with a warning for each
+# net's pins and a bare parser error, so the section is looked for first.
 set def_file $::env(UNITS_DEF)
-read_def $def_file
-
-set block [ord::get_db_block]
-if {[llength [$block getInsts]] == 0} {
+set file [open $def_file]
+set components 0
+while {[gets $file line] >= 0} {
+    if {[regexp {^\s*COMPONENTS\s+(\d+)} $line -> components]
+            || [regexp {^\s*(NETS|END DESIGN)\M} $line]} {
+        break
+    }
+}
+close $file
+if {$components == 0} {
     error "units: no components in $def_file"
 }
+if {[catch {read_def $def_file} message]} {
+    error "units: $def_file not read: $message"
+}
+set block [ord::get_db_block]
 source $::env(UNITS_LIST)
 
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
