@@ -478,4 +478,9 @@ if {$open_rows ne {}} {
 set file [open $report_file w]
 puts $file [join $report \n]
 close $file
-puts [join $report \n]
+
+# OpenROAD's console garbles one very long write, so the lines go one by
+# one.
+foreach line $report {
+    puts $line
+}
