@@ -207,9 +207,10 @@ gate: $(FLOW)/eco/$(DESIGN).odb
 # No control or data output unknown after each reset, from an all-unknown
 # start in four states; the simulator's exit status is read as well as the
 # closing line.
+XCHECK_RTL ?= $(RTL)
 xcheck: $(CELL_MODELS)/files.f
 	@mkdir -p $(FLOW)
-	$(call SIMULATE,reset_xcheck_tb,$(call SIMULATE_LIST,$<) $(MACRO_MODELS) $(RTL) tests/reset_xcheck_tb.sv,) 2>&1 | tee $(FLOW)/xcheck.log
+	$(call SIMULATE,reset_xcheck_tb,$(call SIMULATE_LIST,$<) $(MACRO_MODELS) $(XCHECK_RTL) tests/reset_xcheck_tb.sv,) 2>&1 | tee $(FLOW)/xcheck.log
 	grep -q '^XCHECK PASS' $(FLOW)/xcheck.log
 
 # The clock gate rules of the design specification (section 6.3) at every
