@@ -192,6 +192,9 @@ earlier block could be lost in one tributary and not in another.
 
 A block presented with ``sym_valid`` high in cycle t leaves with
 ``dac_valid`` high in cycle t + 20. A gap in cycle t, after the first block,
-leaves as zero samples with ``dac_valid`` low in cycle t + 20. A register access takes five
-``reg_clk`` cycles from acceptance to ``reg_ack`` in simulation at the base
-period.
+leaves as zero samples with ``dac_valid`` low in cycle t + 20.
+
+``reg_ack`` is high at the third rising edge of ``reg_clk`` after the one
+that accepted the request in each of the 155 accesses that the four-state
+reset check times, at both core periods (``make xcheck``). The limit is the
+12 cycles of section 4.

@@ -36,9 +36,24 @@ there. The table lists the input and what the check reported.
        edge late; commit one block late; no mask on a delay change; error
        word off by one cycle; step not dropped at a commit
      - each caught with its block, lane, expected and actual value
-   * - ``tests/reset_xcheck_tb.sv`` (``make xcheck``)
+   * - ``tests/reset_xcheck_tb.sv`` (``make xcheck``), first version
      - the same sequence with the first core reset left out
      - 324 of 789 checks unknown, XCHECK FAIL, exit 1
+   * - ``tests/reset_xcheck_tb.sv`` (``make xcheck``), kept to the
+       interface's input rules (run v2)
+     - a copy of the RTL in a scratch folder with the reset of ``reg_ack``
+       taken out of ``thp_regs.v`` (``make xcheck XCHECK_RTL=...``); a
+       stimulus that raises ``sym_valid`` at the fourth ``core_clk`` edge
+       after ``core_rst_n`` rises
+     - 4 output errors (``reg_ack with no open request``), XCHECK FAIL,
+       exit 2; the input-rule assertion fires (``sym_valid high at rising
+       edge 4 of core_clk after core_rst_n rose``), XCHECK FAIL
+   * - ``scripts/unit_report.tcl`` (``make units``)
+     - a DEF with its COMPONENTS section deleted; a unit list with
+       ``u_output*`` changed to ``u_outputs*``
+     - ``units: no components in ...``, exit 2 (the first version stopped
+       on the DEF reader's parser error instead, and was fixed); ``pattern
+       u_outputs* of unit output matches no cell``, exit 2
    * - ``model/test_model.py``
      - V0 without its rounding; RS rounded by 31
      - the O1 and vector tests fail

@@ -119,6 +119,8 @@ module reset_xcheck_tb;
   int acks                = 0;
   int acks_in_core_reset  = 0;
   int accesses_timed      = 0;
+  int access_fastest      = 1000;
+  int access_slowest      = 0;
   int requests_in_reset   = 0;
   int requests_at_release = 0;
   int withdrawn           = 0;
@@ -266,6 +268,8 @@ module reset_xcheck_tb;
           fail("reg_ack with no open request");
         else if (request_quiet) begin
           accesses_timed++;
+          if (open_edges < access_fastest) access_fastest = open_edges;
+          if (open_edges > access_slowest) access_slowest = open_edges;
           if (open_edges > ACCESS_LIMIT)
             fail($sformatf("reg_ack %0d reg_clk cycles after the request", open_edges));
         end
@@ -646,8 +650,8 @@ module reset_xcheck_tb;
       fail("no latency, read data or access time checked");
 
     $display("XCHECK %0d checks, %0d output errors, %0d input rules broken", checks, failures, rule_breaks);
-    $display("XCHECK %0d first blocks out, %0d latency checks, %0d reads checked, %0d accesses timed",
-             first_blocks_out, latency_checks, reads_checked, accesses_timed);
+    $display("XCHECK %0d first blocks out, %0d latency checks, %0d reads checked, %0d accesses timed (%0d to %0d reg_clk cycles)",
+             first_blocks_out, latency_checks, reads_checked, accesses_timed, access_fastest, access_slowest);
     $display("XCHECK %0d acknowledges, %0d in a core reset, %0d requests raised in a core reset, %0d at a release, %0d withdrawn",
              acks, acks_in_core_reset, requests_in_reset, requests_at_release, withdrawn);
     if (failures == 0 && rule_breaks == 0 && checks > 0)
