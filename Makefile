@@ -436,11 +436,12 @@ signoff_base: final views_base
 	@! grep -q '^FAIL' $(SIGNOFF_SUMMARY)
 
 # Both revisions, one whole run after the other, then the views of both.
-# Every part runs even after one fails.
+# The ECO revision goes first, so that a clean checkout shows it building
+# the frozen base on its own. Every part runs even after one fails.
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory signoff_base || status=1; \
 	$(MAKE) --no-print-directory signoff_eco || status=1; \
+	$(MAKE) --no-print-directory signoff_base || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	cat $(SIGNOFF_SUMMARY) $(SIGNOFF_ECO_SUMMARY); \
 	exit $$status
