@@ -18,16 +18,16 @@ thp_tributary-eco,bench_symbols_per_cycle,32
 thp_tributary-eco,cell_area_um2,22509.8
 thp_tributary-eco,core_area_um2,45853.5
 thp_tributary-eco,die_area_um2,47775.7
-thp_tributary-eco,eco_cells_changed,7
-thp_tributary-eco,eco_symbol_rate_gbd,47.3583
+thp_tributary-eco,eco_cells_changed,9
+thp_tributary-eco,eco_symbol_rate_gbd,47.3653
 thp_tributary-eco,excepted_endpoints,1134
 thp_tributary-eco,exceptions,16
 thp_tributary-eco,hold_slack_ns,0.009509
-thp_tributary-eco,max_delays_ns,26.6893
-thp_tributary-eco,period_ns,0.6757
+thp_tributary-eco,max_delays_ns,26.689
+thp_tributary-eco,period_ns,0.6756
 thp_tributary-eco,power_mw,235.819
-thp_tributary-eco,setup_slack_ns,0.006035
-thp_tributary-eco,symbol_rate_gbd,47.3583
+thp_tributary-eco,setup_slack_ns,0.005935
+thp_tributary-eco,symbol_rate_gbd,47.3653
 thp_tributary-eco,synth_cells,123922
 thp_tributary-eco,timed_endpoints,75218
 thp_tributary-eco,wire_length_um,1.32099e+06
