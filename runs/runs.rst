@@ -8,7 +8,8 @@ thp_tributary: table of runs
 The table lists every run that decided something, with the stage it
 reached. Slack is at the SS corner with 5% OCV and uncertainty, with
 placement parasitics and ideal clocks up to run p4, at the base period of
-704.2 ps, with the ECO period of 675.7 ps in parentheses. Hold is the worst FF-corner hold slack
+704.2 ps, with the ECO period in parentheses (675.7 ps up to run v1,
+675.6 ps from run e2). Hold is the worst FF-corner hold slack
 before hold repair. Overflow is the global router's after its last pass.
 Area is the placed standard-cell and macro area. Each run has a record of
 the same name.
@@ -34,6 +35,7 @@ r6   ECO            4        +23.7 (-4.8)     0 (-0.01)      +10.5      0       
 r7   sign-off       4        +31.1 (-2.8)     0 (-0.01)      +9.8       0         pass  26,255
 e1   ECO rounds     4        (+2.1)           (0)            +9.8       0         0     n/a
 v1   release        4        +31.1 (+6.0)     0 (0)          +9.8       0         pass  26,255
+e2   sign-off       4        (+5.9)           (0)            +9.5       0         pass  26,255
 ===  =============  =======  ===============  =============  =========  ========  ====  ===============
 
 Synthesis slack (s1) is the tool's own figure with ideal clocks and no
@@ -65,8 +67,13 @@ the sign-off command's figures of the base at 704.2 ps and, in
 parentheses, of the ECO revision at 675.7 ps, with the hold and area of
 the base.
 
+Run e2 is the ECO revision at 675.6 ps, the 1.48 GHz period rounded down,
+built by one round on the base rebuilt bit for bit from an empty build
+folder. It gives the sign-off command's figures of the ECO revision, with
+its hold and area.
+
 ``runs/signoff.csv`` holds the main figures of run r7 for the base and of
-run e1 for the ECO revision (run r5 before them), as the sign-off command
+run e2 for the ECO revision (runs r5 and e1 before them), as the sign-off command
 wrote them with ``--record`` (``make signoff SIGNOFF_FLAGS=--record``);
 its record check holds later runs to them, and run v1 passed it in both
 configurations.
