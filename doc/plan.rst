@@ -522,6 +522,9 @@ which is more than the 1.5 mW that the requirements name.
 9 Floorplan
 ===========
 
+9.1 What the floorplan sets
+---------------------------
+
 The outline is a rectangle whose north-south side is 1.6 times its
 east-west side, sized for 58% utilization counted as standard cells plus
 macros over the core less the keep-out. Sign-off's figure counts the
@@ -536,18 +539,18 @@ gives a core of 43,030 um2 less the keep-out (a 55.30 um square) and
 58.4% utilization; 173.5 um gave 57.5%. The width is fixed at that value
 from RTL freeze on.
 
-The lanes run east-west as 32 strips stacked south to north, lane 0 at the
-south, west of the keep-out. The reflection bank is a grid of four rows (one
-lane group each) and ``TAPS`` columns (one tap each) in the middle of the
-die. Columns stand back to back in pairs (R0 and MY), so every pin edge
-faces a logic channel that holds the taps' read registers, aligners and
-products. West of the bank are the symbol input, base sum, candidates and
-selection; east of it the output stage, the history write registers and the
-DAC drivers, gathered below the keep-out. Adaptation sits at the north edge
-beside the error pins. The register port, clocks, resets and scan ports are
-on the south edge.
+The reflection bank is a grid of four rows (one lane group each, lane
+group 0 at the south) and ``TAPS`` columns (one tap each), placed by the
+floorplan script from x 34.99 to 101.24 um and y 21.60 to 252.64 um. Each
+macro stands at the height of the eight lanes that it stores. Columns
+stand back to back in pairs (R0 and MY), so that every pin edge faces a
+32 um channel and no pin edge faces another macro or the die edge.
 
-The table gives the pin edges.
+The table gives the pin edges. Each bus runs in ascending bit order, south to
+north or west to east, with its valid in the middle of its lanes. The
+register port takes the west half of the south edge and ends with
+``reg_clk``. ``core_clk`` starts the east half at x = 86.7 um, ahead of the
+core reset, ``scan_en`` and the scan chains' pin pairs.
 
 =========================  ==============================================
 Interface                  Edge
@@ -567,6 +570,112 @@ width, so that no strap end enters it while the rails of the last full row
 below it keep their vias up. The top row's VDD rail east of the keep-out's
 west edge lies within M5 spacing of the keep-out and is fed along M1 and M2
 from the west.
+
+``core_clk`` is distributed by the tree of section 6.5 from its pin on the
+south edge.
+
+The floorplan sets nothing else. The flow gives the placer no region,
+group, fence or guide for any unit, so the standard cells lie where the
+timing- and routability-driven placer put them (section 9.2). The
+arrangement first planned, 32 lane strips stacked south to north with the
+base sum, candidates and selection west of the bank, the output stage east
+of it and adaptation at the north edge beside the error pins, was not built.
+
+9.2 Standard cells as placed
+----------------------------
+
+The table gives, for each unit of the final layout of the base revision,
+its cells found by instance name, their area, the box that holds them and
+the centroid of their area (``make units`` on the layouts of run e2).
+Cells that the layout
+repair and the clock tree added carry names of their own and count under
+no unit. The ECO revision's report is the same line for line, because its
+round only changed the Vt of nine cells (run e2).
+
+==============  ======  ========  ===========================  =============
+Unit            Cells   Area um2  Box x0, y0 to x1, y1 (um)    Centroid (um)
+==============  ======  ========  ===========================  =============
+base sum        48,771  7,883.4   2.3, 2.4 to 148.3, 274.3     55.0, 177.6
+taps            13,224  2,338.1   12.3, 4.6 to 146.7, 251.4    76.3, 55.0
+reflection sum  14,159  2,244.7   2.3, 2.2 to 148.3, 77.2      63.5, 39.1
+selection       13,691  2,197.7   104.5, 77.2 to 170.5, 251.6  150.1, 156.2
+candidates      12,081  1,727.1   3.7, 77.8 to 170.5, 274.1    112.2, 157.5
+coefficients    7,437   1,157.6   15.6, 2.2 to 170.5, 159.8    145.3, 46.9
+output          3,433   539.6     102.4, 20.8 to 170.2, 249.5  130.8, 134.0
+adaptation      1,455   365.1     116.5, 2.4 to 170.5, 52.9    157.5, 15.3
+input           1,675   352.7     2.3, 6.8 to 103.8, 272.7     7.1, 140.3
+register port   252     52.1      11.2, 2.2 to 99.5, 7.8       76.8, 4.2
+no unit         39,721  3,651.7   2.3, 2.2 to 170.5, 274.3     87.2, 145.5
+==============  ======  ========  ===========================  =============
+
+The boxes are wide because a few cells of each unit stray far. The next
+table gives the share of each unit's area in each quarter of the die,
+split at x = 86.4 um and y = 138.2 um, from the same run.
+
+==============  =====  =====  =====  =====
+Unit            SW %   SE %   NW %   NE %
+==============  =====  =====  =====  =====
+base sum        24.8   4.2    57.5   13.5
+taps            51.7   46.3   1.3    0.7
+reflection sum  73.6   26.4   0      0
+selection       0      31.9   0      68.1
+candidates      6.8    40.7   10.2   42.3
+coefficients    0.9    98.3   0      0.8
+output          0      50.7   0      49.3
+adaptation      0      100    0      0
+input           43.1   0.1    56.8   0
+==============  =====  =====  =====  =====
+
+The base sum, the largest unit, covers the west half beside the upper three
+macro rows. Candidates and selection fill the east half between the bank
+and the DAC pins, and the output stage lies east of the bank below the
+keep-out (80% of its area within x = 116.6 to 139.9 um and y = 75.7 to
+218.0 um). The taps' read registers, aligners and products gather around
+the south macro row (98% of their area south of the die's middle) instead
+of in the channels beside every macro column, and the reflection sum lies
+beside them in the southwest. The coefficient unit and adaptation sit in
+the southeast corner. Only the symbol input is where it was planned, in a
+strip beside the west pins (80% of its area within x = 2.9 to 13.7 um).
+
+9.3 Ports and their first registers
+-----------------------------------
+
+The table gives the Manhattan distance from each connected pin of an
+interface to the farthest register of its first stage, in um (``make
+units`` on the layouts of run e2, the same in both revisions).
+
+==============  ====  =======  =======  =======
+Interface       Pins  Min      Mean     Max
+==============  ====  =======  =======  =======
+sym_* in        65    2.6      10.3     226.4
+dac_* out       257   28.9     61.4     115.4
+err_* in        5     239.2    291.5    328.8
+reg_* in        34    2.6      60.2     100.8
+reg_* out       33    2.5      15.2     37.1
+==============  ====  =======  =======  =======
+
+Only five error pins have loads, ``err_valid`` and the signs of lanes 4, 12,
+20 and 28, because adaptation correlates those lanes alone (section 4.2).
+They lie on the north edge between x = 17.6 and 103.5 um, and the error
+stream's first registers lie in adaptation in the southeast corner, so its
+path crosses the die from north to south. The longest runs from
+``err_valid`` at (58.8, 276.4) um through nine cells to
+``u_adapt.word_valid`` at (137.8, 26.6) um, 328.8 um. The input delay of
+55% of the period leaves 45% of it for this path, 317 ps at 704.2 ps and
+304 ps at 675.6 ps, less 20 ps of uncertainty and the register's setup.
+The layout repair buffered the wire, and the error stream meets that
+budget in the ECO revision's sign-off at 675.6 ps (run e2). Its worst
+setup path at SS, from ``err_valid`` to the enable of the clock gate
+``u_adapt.u_gate_word``, has +24.6 ps, and the path to
+``u_adapt.word_valid`` +26.0 ps, where the block's worst path has
++5.9 ps. The error path is the
+block's worst at TT and FF (+87.3 and +121.8 ps in run e2), because
+the error stream's wire delay shrinks less from SS to FF than the logic
+of the paths inside the block.
+
+The worst ``sym_*`` pin is ``sym_valid``, which fans out to the input
+valid registers, one of them 226.4 um away near the south edge. The other
+64 symbol pins lie 6.9 um from their registers on average.
 
 10 Figures of the reference model
 =================================
