@@ -128,7 +128,9 @@ figure in the plan.
        the north band was 24% full.
      - serious
      - The lanes span the full height west of the keep-out; the floorplan
-       check reports utilization by region.
+       check reports utilization by region. No region holds the lanes in
+       strips, and the placer spread them as the design specification,
+       section 9.2, measures.
      - ``scripts/check_floorplan.py`` on every placed DEF in CI (run p4:
        whole 57.1%, highest strip 61.3%).
    * - B4
@@ -136,7 +138,9 @@ figure in the plan.
        tracks on M5 and M7.
      - serious
      - Each tap's macros form one column and its aligner stays in that
-       column's channel.
+       column's channel. Placement gives the aligners no region, and the
+       tap logic gathers around the south macro row (design specification,
+       section 9.2); the route figures stand.
      - Global route of the placed design (run p4: no overflow, M5 23.7%
        and M7 32.5% used over the bank).
    * - B5
