@@ -8,14 +8,18 @@ thp_tributary: integration notes
 ``thp_tributary`` is hardened once as a flat block of 172.8 by 276.48 um
 and is placed four times on the chip, for the XI, XQ, YI and YQ
 tributaries. The base revision runs ``core_clk`` at 704.2 ps (1.42 GHz) and
-the ECO revision at 675.7 ps (1.48 GHz). The two revisions have the same
+the ECO revision at 675.6 ps (1.48 GHz, whose period of 675.676 ps is
+rounded down). The two revisions have the same
 outline, pins and clock tree, so one floorplan of the chip serves both
 (section 9).
 
-The figures in these notes come from run v1, the release build, which
-rebuilt both revisions from an empty build folder and signed them off.
-Its base layout is the same as that of run r7, the netlist freeze. Each
-table names the run that its figures come from.
+The figures of the base revision come from run v1, the release 1.0 build,
+which rebuilt both revisions from an empty build folder and signed them
+off. Its base layout is the same as that of run r7, the netlist freeze,
+and run e2 rebuilt it again bit for bit (the same DEF, database and netlist
+hashes). The figures of the ECO revision at 675.6 ps come from run e2 and
+from the views of its layouts. Each table names the run that its figures
+come from.
 
 ``make views`` writes the hand-off views of the base revision to
 ``build/flow/views/`` and those of the ECO revision to
@@ -128,7 +132,8 @@ reg_clk     FF      35.2              40.2              3.29          v1
 ==========  ======  ================  ================  ============  ====
 
 The figures are the same in all eight models of both revisions, and
-``scripts/model_figures.py`` reads them from the models (run v1).
+``scripts/model_figures.py`` reads them from the models (run v1, and the
+views of run e2's layouts).
 
 3 Ports and budgets
 ===================
@@ -142,17 +147,17 @@ time left between the edge at those registers and the block's pin. The
 minimum delay is zero on all budgeted ports (section 3.4). The table
 gives the budgets in the functional mode at the period of each revision,
 and in the scan shift mode, as the resolved hand-off constraints of each
-revision give them (run v1). The shares are those of the interface
+revision give them (base run v1, ECO run e2). The shares are those of the interface
 specification, section 1.
 
 =================================  ========  =======  =====  =========  =========  ======
 Ports                              Clock     Dir      Share  Base       ECO        Shift
 =================================  ========  =======  =====  =========  =========  ======
-``sym_*``                          core_clk  in       40%    281.7 ps   270.3 ps   4.0 ns
+``sym_*``                          core_clk  in       40%    281.7 ps   270.2 ps   4.0 ns
 ``err_*``                          core_clk  in       55%    387.3 ps   371.6 ps   4.0 ns
-``dac_*``                          core_clk  out      45%    316.9 ps   304.1 ps   4.0 ns
+``dac_*``                          core_clk  out      45%    316.9 ps   304.0 ps   4.0 ns
 ``reg_*``                          reg_clk   in, out  n/a    2.0 ns     2.0 ns     4.0 ns
-``scan_in``, ``scan_out`` 0 to 62  core_clk  in, out  40%    281.7 ps   270.3 ps   4.0 ns
+``scan_in``, ``scan_out`` 0 to 62  core_clk  in, out  40%    281.7 ps   270.2 ps   4.0 ns
 ``scan_in``, ``scan_out`` 63       reg_clk   in, out  40%    1.6 ns     1.6 ns     4.0 ns
 =================================  ========  =======  =====  =========  =========  ======
 
@@ -165,7 +170,7 @@ path from it is timed (section 7.2).
 In the resolved constraints the mean arrival is carried by a reference
 register that sits at it, ``u_coef.weight_stage[7].recursion.middle.weights[1]``
 for ``core_clk`` and ``u_reg_reset.first`` for ``reg_clk``, in both
-revisions (run v1).
+revisions (runs v1 and e2).
 
 3.2 Drivers and loads
 ---------------------
@@ -186,17 +191,20 @@ uses up budget, and the timing models take the top's own drivers and loads
 The port registers are those that a budgeted port reaches with no other
 register between. There are 453 on ``core_clk`` and 68 on ``reg_clk``
 (run v1). Each interface's registers sit in the unit that the table
-names, on the side of its pins (design specification, section 9).
+names, where the placer put it (design specification, sections 9.2 and
+9.3). The error stream's registers lie at the far side of the die from its
+pins.
 
-=============  ======================================  ==============================
+=============  ======================================  =======================================
 Ports          Unit                                    Position
-=============  ======================================  ==============================
-``sym_*``      symbol input (``u_input``)              west, along the lanes
-``dac_*``      output stage (``u_output``)             east, below the keep-out
-``err_*``      adaptation (``u_adapt``)                north, west of the keep-out
+=============  ======================================  =======================================
+``sym_*``      symbol input (``u_input``)              west, beside the pins
+``dac_*``      output stage (``u_output``)             east of the bank, below the keep-out
+``err_*``      adaptation (``u_adapt``)                southeast corner, 239 to 329 um from
+                                                       the pins
 ``reg_*``      register port (``u_regs``)              south-west
 ``scan_*``     first and last flip-flop of each chain  stitched by location
-=============  ======================================  ==============================
+=============  ======================================  =======================================
 
 ``err_valid`` also reaches the enable of the adaptation's clock gate
 (``u_adapt.u_gate_word``), which is the block's worst setup path at TT
@@ -205,9 +213,9 @@ and FF (section 3.4).
 The tree holds the port registers close to the mean arrival, so that the
 budgets hold at each register. The table gives the farthest port register
 from the mean at SS and FF in the flow's clock report, against 5% of the
-ECO period. Sign-off's own worst figure over all corners is 26.6 ps, within
-its limit of 5% of the period or 30 ps, whichever is more, in both
-revisions (run v1).
+ECO period (33.8 ps). Sign-off's own worst figure over all corners is
+26.6 ps, within its limit of 5% of the period or 30 ps, whichever is more, in both
+revisions (runs v1 and e2).
 
 ==========  ======  =========  ===============  ==========  ====
 Clock       Corner  Registers  From mean (ps)   Limit (ps)  Run
@@ -234,13 +242,13 @@ may take for their own hold and their skew to the block's mean.
 Slack (ps)                          Revision  SS       TT       FF       Run
 ==================================  ========  =======  =======  =======  ====
 Setup, worst path                   base      31.1     99.5     134.7    v1
-Setup, worst path                   ECO       6.0      87.3     121.8    v1
+Setup, worst path                   ECO       5.9      87.3     121.8    e2
 Hold, worst path                    base      27.3     15.7     9.8      v1
-Hold, worst path                    ECO       27.3     15.7     9.5      v1
+Hold, worst path                    ECO       27.3     15.7     9.5      e2
 Output setup, worst output          base      101.2    185.1    227.7    v1
-Output setup, worst output          ECO       85.5     168.8    212.0    v1
+Output setup, worst output          ECO       85.5     168.7    212.0    e2
 Output hold, worst output           base      86.6     60.7     43.6     v1
-Output hold, worst output           ECO       86.6     60.1     43.6     v1
+Output hold, worst output           ECO       86.6     60.1     43.6     e2
 ==================================  ========  =======  =======  =======  ====
 
 The worst setup path at TT and FF starts at ``err_valid``, and at SS it
@@ -256,7 +264,8 @@ the data pins. A negative setup lets the data arrive after the edge, and a
 negative hold lets it change before the edge. The error row holds the
 inputs that the block reads (section 6.2). The figures of this table and
 the next are the same in both revisions and both modes; they were read
-from the models with ``scripts/model_figures.py`` (run v1).
+from the models with ``scripts/model_figures.py`` (run v1, and the views
+of run e2's layouts).
 
 ===============================  ========  ========  ========  ========  ====
 Inputs                           SS setup  SS hold   FF setup  FF hold   Run
@@ -365,9 +374,9 @@ VSS    2.07%         ``taps[2].u_tap.rows[3].u_ram.u_macro``  0.93%         v1
 The drop is static, at the 227.6 mW that the workload test draws at TT at
 704.2 ps, with each register file counted at its Liberty power plus
 1.5 mW (run v1). Four instances draw about 910 mW at that activity. At
-675.7 ps the ECO revision draws 235.8 mW, and its drop is 1.72% on VDD
+675.6 ps the ECO revision draws 235.8 mW, and its drop is 1.72% on VDD
 (12.1 mV) and 2.14% on VSS (15.0 mV) at the same points, which leaves
-1.28% and 0.86% for the top (run v1). A chip that runs at 1.48 GHz must
+1.28% and 0.86% for the top (run e2). A chip that runs at 1.48 GHz must
 keep its own drop within those. The worst VSS point lies
 on the top row of register files, and the worst VDD point on the row below
 the keep-out, whose rails reach east of the keep-out's west edge from the
@@ -490,14 +499,14 @@ Revision    Mode    Corner  Least      Limit of   Run
 ==========  ======  ======  =========  =========  ====
 base        func    SS      704.2 ps   704.2 ps   v1
 base        func    FF      517.1 ps   704.2 ps   v1
-ECO         func    SS      675.7 ps   675.7 ps   v1
-ECO         func    FF      517.1 ps   675.7 ps   v1
+ECO         func    SS      675.6 ps   675.6 ps   e2
+ECO         func    FF      517.1 ps   675.6 ps   e2
 both        shift   SS      709.2 ps   10 ns      v1
 both        shift   FF      517.1 ps   10 ns      v1
 ==========  ======  ======  =========  =========  ====
 
 A base model therefore serves the base period only, and a chip that runs
-``core_clk`` at 675.7 ps uses the ECO models. The shift models hold the
+``core_clk`` at 675.6 ps uses the ECO models. The shift models hold the
 scan shift constraints, with ``scan_en`` high and both clocks at 10 ns, and
 their least period at SS does not bound the shift. The functional models
 hold ``scan_en`` low.
@@ -524,22 +533,22 @@ not open the keep-out, whose free layers (M1 to M5) are those of section
 ===========
 
 The ECO revision is the base's routed database after one timing ECO
-round, which moved seven cells to another threshold voltage (two RVT
-cells to LVT and five LVT cells to SLVT) and added, moved or resized
-nothing else (run v1, as in run e1). The table gives what changes between
+round, which moved nine cells to another threshold voltage (three RVT
+cells to LVT and six LVT cells to SLVT) and added, moved or resized
+nothing else (run e2). The table gives what changes between
 the two revisions and what stays.
 
 ===============================  ================================================
 Item                             ECO revision against the base
 ===============================  ================================================
-``core_clk`` period              675.7 ps (1.48 GHz) against 704.2 ps (1.42 GHz)
+``core_clk`` period              675.6 ps (1.48 GHz) against 704.2 ps (1.42 GHz)
 Functional constraints           the core period, and with it the budgets of
                                  section 3.1
 Timing models                    own models, with the port figures of
                                  section 3.4 and the tree paths of section 2.3
                                  unchanged
-Netlist                          the cell types of seven instances
-Layout                           seven cells, 0.004% of 155,915 instances
+Netlist                          the cell types of nine instances
+Layout                           nine cells, 0.006% of 155,915 instances
 SLVT share                       30.35% against 30.35% (limit 32%)
 Static drop                      1.72% VDD and 2.14% VSS against 1.65% and
                                  2.07% (section 5.2)
