@@ -38,9 +38,10 @@ module reset_xcheck_tb;
   localparam logic [31:0] DELAY_RESET       = 32'd448;
   localparam logic [31:0] ADAPT_ALL         = 32'h0000_0101;
 
-  // Half periods are even whole picoseconds (base 704.2 ps, ECO 675.7 ps)
-  // and the register clock's edges fall on odd ones, so that no edge of one
-  // clock meets an edge of the other and no stimulus races a sampling edge.
+  // The core periods are 704 and 676 ps (704.2 ps and 675.6 ps in the
+  // specification), so core edges fall on even picoseconds, and the
+  // register clock's on odd ones. No edge of one clock then meets an edge
+  // of the other, and no stimulus races a sampling edge.
   localparam realtime     BASE_HALF         = 0.352;
   localparam realtime     ECO_HALF          = 0.338;
 
