@@ -664,11 +664,11 @@ path crosses the die from north to south. The longest runs from
 55% of the period leaves 45% of it for this path, 317 ps at 704.2 ps and
 304 ps at 675.6 ps, less 20 ps of uncertainty and the register's setup.
 The layout repair buffered the wire, and the error stream meets that
-budget in the ECO revision's sign-off at 675.6 ps (run e2). Its worst
-setup path at SS, from ``err_valid`` to the enable of the clock gate
-``u_adapt.u_gate_word``, has +24.6 ps, and the path to
-``u_adapt.word_valid`` +26.0 ps, where the block's worst path has
-+5.9 ps. The error path is the
+budget in both revisions' sign-off. Its worst setup path at SS runs from
+``err_valid`` to the enable of the clock gate ``u_adapt.u_gate_word``,
+with +37.4 ps at 704.2 ps (run v2) and +24.6 ps at 675.6 ps (runs e2 and
+v2), and the path to ``u_adapt.word_valid`` has +38.8 and +26.0 ps. The
+block's worst paths have +31.1 and +5.9 ps. The error path is the
 block's worst at TT and FF (+87.3 and +121.8 ps in run e2), because
 the error stream's wire delay shrinks less from SS to FF than the logic
 of the paths inside the block.
