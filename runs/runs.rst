@@ -36,6 +36,7 @@ r7   sign-off       4        +31.1 (-2.8)     0 (-0.01)      +9.8       0       
 e1   ECO rounds     4        (+2.1)           (0)            +9.8       0         0     n/a
 v1   release        4        +31.1 (+6.0)     0 (0)          +9.8       0         pass  26,255
 e2   sign-off       4        (+5.9)           (0)            +9.5       0         pass  26,255
+v2   release        4        +31.1 (+5.9)     0 (0)          +9.8       0         pass  26,255
 ===  =============  =======  ===============  =============  =========  ========  ====  ===============
 
 Synthesis slack (s1) is the tool's own figure with ideal clocks and no
@@ -67,7 +68,9 @@ the sign-off command's figures of the base at 704.2 ps and, in
 parentheses, of the ECO revision at 675.7 ps, with the hold and area of
 the base.
 
-Run e2 is the ECO revision at 675.6 ps, the 1.48 GHz period rounded down,
+Run v2 is the release 1.0.1 build of commit 5902a55 from an empty build
+folder, in one command, with the base's figures and, in parentheses, the
+ECO revision's at 675.6 ps. Run e2 is the ECO revision at 675.6 ps, the 1.48 GHz period rounded down,
 built by one round on the base rebuilt bit for bit from an empty build
 folder. It gives the sign-off command's figures of the ECO revision, with
 its hold and area.
