@@ -12,6 +12,7 @@ THREADS ?= 4
 # ------------------------------------------------------------------------------
 
 SYNTH         = gatesyn tools/synth.tcl
+SYNTH_REGION  = gatesyn tools/synth_region.tcl
 SYNTH_VERSION = gatesyn --version
 
 # ------------------------------------------------------------------------------
@@ -47,9 +48,10 @@ SIMULATE_VERSION = poppy --version
 PROVE         = cd $(realpath $(1)) && eqcheck --config $(2)
 PROVE_VERSION = eqcheck --version
 
-# $(call PREPARE_PROOF,NETLIST,FOLDER,REMOVED,HELD) writes the reference, a
-# copy of a layout netlist without the REMOVED outputs, and the job, which
-# holds the HELD inputs (NAME=VALUE), into FOLDER. The synthesis stages of
-# the same build folder serve as hints.
-PREPARE_PROOF = EQUIV_NETLIST=$(1) EQUIV_OUT=$(2) EQUIV_REMOVED="$(3)" EQUIV_HELD="$(4)" \
-    EQUIV_HINTS=$(FLOW_OUT)/synth/stages THREADS=$(THREADS) gatesyn tools/equiv_netlist.tcl
+# $(call PREPARE_PROOF,NETLIST,FOLDER,REMOVED,HELD[,HINTS,DESIGN]) writes the
+# reference, a copy of a layout netlist without the REMOVED outputs, and the
+# job, which holds the HELD inputs (NAME=VALUE), into FOLDER. The synthesis
+# stages of the same build folder serve as hints, or those of HINTS, and
+# DESIGN names another design file than design.json.
+PREPARE_PROOF = DESIGN_JSON=$(or $(6),design.json) EQUIV_NETLIST=$(1) EQUIV_OUT=$(2) EQUIV_REMOVED="$(3)" EQUIV_HELD="$(4)" \
+    EQUIV_HINTS=$(or $(5),$(FLOW_OUT)/synth/stages) THREADS=$(THREADS) gatesyn tools/equiv_netlist.tcl
