@@ -222,10 +222,13 @@ for {set pass 1} {$pass <= $::env(ECO_VT_PASSES)} {incr pass} {
         }
 
         # The capturing register's setup time shrinks with its Vt too, and
-        # ranks with the slowest cell of its path.
+        # ranks with the slowest cell of its path. A clock gate that ends a
+        # gating check belongs to the clock network and is left out.
         if {![catch {get_cells -of_objects [get_property $path endpoint]} cell] && $cell ne ""} {
             set cell_name [get_full_name $cell]
-            dict set score $cell_name [expr {[score_of $cell_name] + $longest * $shortfall}]
+            if {![dict exists $clock_cells $cell_name]} {
+                dict set score $cell_name [expr {[score_of $cell_name] + $longest * $shortfall}]
+            }
         }
     }
     if {$paths == 0} break
