@@ -33,7 +33,7 @@ figure in the plan.
        1.43, 3.71, one sample unit apart.
      - serious
      - The function is the block-parallel form, stated exactly in the design
-       specification (section 3); the supported range and the departure are
+       specification (section 3); the window range and the departure are
        stated (section 3.5) and the model reports them as figures.
      - Reference model, ``model/figures.py`` and ``model/test_model.py``
        (O1 case); design specification, section 10. The exact function

@@ -77,12 +77,14 @@ the tap number, 0 to TAPS - 1.
 =============  ============  ======  ============================================================
 Address        Name          Access  Content
 =============  ============  ======  ============================================================
-0x0000         ID            RO      0x5448_0001
+0x0000         ID            RO      0x5448_0001 in release 1.0.1, 0x5448_0101 in release 1.1
 0x0001         CONTROL       RW      bit 0: adapt C1 and C2; bit 8 + t: adapt R_t
 0x0002         ERR_DELAY     RW      bits 3:0: error latency E = 8 + value core cycles
 0x0003         STATUS        RW1C    bit 0: late commit (write 1 to clear); bit 1: commit armed
                                      (RO); bit 2: history filled, 64 blocks since reset (RO);
-                                     bit 3: commit refused (write 1 to clear)
+                                     bit 3: commit refused (write 1 to clear); bit 4: edge, the
+                                     coefficients in use on or beyond the edge of the supported
+                                     region (RO, release 1.1)
 0x0004         BLOCK_COUNT   RO      bits 15:0: block count b, gap blocks included, modulo 65,536
 0x0005         COMMIT        RW      write: bits 15:0 = N, arms a commit unless one is armed;
                                      read: bits 15:0 = N of the last armed commit, bit 16 = armed
@@ -161,6 +163,17 @@ Shadow write and adaptation step on one field     Independent: the step changes 
                                                   use, the write changes the shadow.
 Commit and adaptation step at one edge            The committed value is taken; the step is
                                                   dropped for that field only.
+Step that would leave the supported region        Not applied (release 1.1): the accumulator
+                                                  keeps its value, fraction bits included.
+Commit and a held step at one edge                The committed value is taken. The steps of
+                                                  the other fields are judged on the values
+                                                  that the steps alone would give, without
+                                                  the commit.
+Write and commit of a value outside the region    Used as written; STATUS.edge reads 1 and
+                                                  adaptation moves the value only toward the
+                                                  region.
+Adaptation on after a value outside the region    Steps away from zero are held, steps toward
+                                                  zero are applied.
 Commit and a read of the same field               The read returns the old or the new value;
                                                   the order is free.
 Two writes of one field before a commit write     The last value is committed.

@@ -18,7 +18,8 @@ modulator roll-off) and up to ``TAPS`` single reflections 448 to 1,984
 symbols late (double reflections between connectors). Its coefficients are
 written through a 32-bit register port on its own 250 MHz clock and are
 adapted in the core from a stream of error signs returned by the monitor
-receiver.
+receiver. From release 1.1 the adaptation keeps them inside the region in
+which the precoder makes no errors of its own (section 4.4).
 
 The block is hardened as one flat level on ASAP7. Sections 2 to 5 define the
 function exactly. Section 6 gives the clocks and resets, section 7 the
@@ -125,7 +126,7 @@ terms, which the reference model reports as figures:
 - the tail of the windows, beyond L = 10 and L_R = 7;
 - the rounding of H_j, RS and V0.
 
-The supported range, over which the window tails together stay under half
+The window range, over which the window tails together stay under half
 an LSB (1/64), is
 
 - abs(c1) + 2 abs(c2) <= 0.5, which keeps every pole of the recursion within
@@ -137,7 +138,10 @@ The bound of the tails over that range is 3 * 2 * 0.5^10 + 0.5 * 2 * 0.5^7
 = 0.0137, against 1/64 = 0.0156. Coefficients outside the range are accepted
 and processed by the same rules, without the bound.
 
-The figures of the model over the supported range are given in section 10.
+The figures of the model over the window range are given in section 10.1.
+The supported region of release 1.1 (section 4.4) is the part of the
+coefficient range in which the noiseless receiver sees no symbol error, and
+is found by the model in section 10.2.
 
 4 Adaptation
 ============
@@ -183,6 +187,52 @@ swing stays under one LSB. A step is added when its enable in CONTROL is set:
 bit 0 for C1 and C2, bit 8 + t for R_t. GR_t of a tap masked in block b is
 not added. The step of the word accepted in cycle t is added at the end of
 cycle t + 3, so it is used by blocks taken in cycle t + 2 and later.
+
+4.4 Supported region
+--------------------
+
+Release 1.1 keeps the coefficients inside the supported region, in which
+the noiseless receiver sees no symbol error (section 10.2)::
+
+    abs(C1) + 2 abs(C2) <= 125        sum over the taps of abs(R_t) <= 16
+
+In release 1.0.1 the accumulators saturate only at the ends of their
+formats, so adaptation can take a coefficient into the range where the
+block-parallel form itself makes errors (section 10.1).
+
+The steps of one error word are judged together, C1 and C2 against the
+first bound and the taps against the second. For each coefficient, C' is
+the value in use that its accumulator would hold after its step, formed
+without the accumulator's saturation. A tap that takes no step in the block
+(masked, or not enabled in CONTROL) keeps its value in the sum, and so does
+a dense coefficient whose step is zero. A step moves its coefficient away
+from zero when it is positive and C' >= 0, or negative and C' < 0.
+
+- When abs(C1') + 2 abs(C2') > 125, a step of C1 or C2 that moves it away
+  from zero is not applied.
+- When the sum of abs(R_t') over the taps is above 16, a step of a tap that
+  moves it away from zero is not applied.
+- Every other step is added as in section 4.3.
+
+A step that is not applied leaves the accumulator, its fraction bits
+included, as it was. A coefficient set inside the region therefore never
+leaves it through adaptation, one outside is never moved further out, and a
+step back toward the region is always applied. The bounds are judged on
+the coefficients in use, not on the fraction bits, so the accumulators can
+move freely on the edge until a step would carry a coefficient beyond it.
+
+A value that is written and committed outside the region is used as
+written. Clipping it would need a rule for which coefficient of a pair to
+change, and would make a read return another value than the one written.
+Adaptation then moves the coefficients only toward the region. A commit is
+not seen by the judgement of the same edge: the committed fields take their
+values (section 5.3), and the steps of the other fields are judged on the
+values that the steps alone would give.
+
+STATUS.edge (bit 4, read only) reads 1 while abs(C1) + 2 abs(C2) >= 125 or
+the sum of abs(R_t) >= 16, for the coefficients in use. It follows the
+coefficients cycle by cycle and holds no state. The ID register reads
+0x5448_0101 from release 1.1.
 
 5 Coefficients, commits and masking
 ===================================
@@ -680,6 +730,9 @@ valid registers, one of them 226.4 um away near the south edge. The other
 10 Figures of the reference model
 =================================
 
+10.1 Window range
+-----------------
+
 The reference model computes the function of sections 3 to 5 in integers,
 block by block. Every figure below was made by ``python3 model/figures.py``
 (seed 7, 512 blocks a run, measured from block 64, 29.5 s on two threads).
@@ -721,7 +774,7 @@ The candidate form is therefore error-free (noiseless) for abs(c1) up to
 0.4375, and at abs(c1) = 0.5 the dropped offset terms use the whole decision
 margin of 32 LSB. This is a property of the requested block-parallel form.
 
-The largest window tail over every integer pair of the supported range is
+The largest window tail over every integer pair of the window range is
 0.438 LSB, at C1 = -128 and C2 = 0 (0.188 LSB from the symbol part and
 0.250 LSB from the reflection part), against half an LSB.
 
@@ -730,3 +783,64 @@ settles to 2.0, -4.0 repeating and the serial recursion to -3.143, 1.429,
 3.714 repeating. The residual is exactly 32 LSB, a tie between +3 and -3.
 The plan's review quoted -2.0, 2.0, 3.98 for this case, which is what the
 function gives without the rounding of V0.
+
+10.2 Supported region
+---------------------
+
+The supported region of release 1.1 (section 4.4) was found by
+``model/region.py`` of the release 1.1 sources (``make region_search``, run
+f2: 9,309 runs of 1,024 blocks measured from block 64, seeds 7, 8 and 9,
+286 million symbols, 14.8 min on four threads). The receiver is the
+noiseless one of section 10.1. Every edge is first scanned in steps of 8 and
+then found to 1 LSB of C by bisection on all three seeds.
+
+The table gives the largest error-free abs(C1) for each C2, without
+reflections, and the residual at that edge. Both signs of C1 give the same
+edge within 2 LSB.
+
+======  ==========  ==============  ===========================
+C2      abs(C1)     Residual        First error beyond the edge
+======  ==========  ==============  ===========================
+-64     28          31.78 LSB       29, 1.1e-5
+-48     68          31.56 LSB       69, 1.2e-4
+-32     85          31.51 LSB       86, 1.1e-4
+-16     103         31.98 LSB       104, 1.1e-5
+0       126         31.44 LSB       127, 2.7e-3
+16      143         31.91 LSB       144, 3.6e-3
+32      160         31.75 LSB       161, 2.6e-2
+48      176         31.88 LSB       177, 3.3e-2
+64      32          31.91 LSB       33, 7.6e-5
+======  ==========  ==============  ===========================
+
+Along C1 = 0 the edge is abs(C2) = 89. For C2 of 56 and more the errors
+start partway along C1 while small C1 still passes, so the error-free set
+is not convex there. Of the simple forms, the diamond abs(C1) + 2 abs(C2)
+<= 125 holds 15,751 integer pairs and the largest box (abs(C1) <= 68,
+abs(C2) <= 48) 13,289, and the box reaches only 0.27 in c1, so the diamond
+is used. It also lies inside the window range of section 3.5.
+
+The reflections shrink the dense edge. The table gives the edge at C2 = 0
+for a sum S of abs(R_t), over one, two and four taps of both signs.
+
+=======  ==========  =================
+S        abs(C1)     Cost
+=======  ==========  =================
+0        126         none
+8        125         1 LSB
+16       125         1 LSB
+20       114         12 LSB
+24       99          27 LSB
+28       77          49 LSB
+32       none        errors at C1 = 0
+=======  ==========  =================
+
+Above S = 16, RS can leave its range of [-1, 1) and saturates, so S = 16 is
+taken with the dense bound of 125. Four taps at -16 see a symbol error rate
+of 0.12. On the chosen region the model checked 150 boundary points (step 8
+along the edge, every point within 4 LSB of a vertex, all four quadrants)
+with ten reflection sets at S = 16 and all three seeds, and 57 interior
+points (step 16) with one seed, 156 million symbols, with no error. The
+largest residual on the boundary is 31.83 LSB, so the margin at the edge is
+0.17 LSB, and the first points beyond it, (126, 0) and S = 17 at C1 = 125,
+show error rates of 3e-6 to 1e-5. The edge is therefore soft: a longer run
+could move it in by an LSB or two.
