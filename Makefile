@@ -528,3 +528,121 @@ signoff_eco: eco_revision
 	$(call signoff_step,instances changed,python3 scripts/eco_changes.py --base $(ECO_BASE).def --eco $(ECO_FINAL)/$(DESIGN).def --limit $(ECO_CHANGE_SHARE))
 	@echo; cat $(SIGNOFF_SUMMARY)
 	@! grep -q '^FAIL' $(SIGNOFF_SUMMARY)
+
+# ------------------------------------------------------------------------------
+# Release 1.1: adaptation held inside the supported region
+# ------------------------------------------------------------------------------
+
+.PHONY: region_sources region_synth region_logic region_bench region_base region_eco \
+    equiv_region_base equiv_region_eco signoff_r11_base signoff_r11_eco signoff_101
+
+# The RTL, model and testbench of release 1.1 are release 1.0.1's with the
+# patches of eco/region applied to a copy, so that rtl/, model/ and tb/
+# still rebuild both frozen revisions.
+REGION         := build/region
+REGION_SRC     := $(REGION)/src
+REGION_DESIGN  := eco/region/design.json
+REGION_PATCHES := $(sort $(wildcard eco/region/*.patch))
+REGION_TREES   := rtl model tb tests
+REGION_COPIED  := $(shell git ls-files $(REGION_TREES) 2>/dev/null)
+
+$(REGION_SRC)/inputs.sha: $(REGION_COPIED) $(REGION_PATCHES) FORCE
+	$(call stamp,$(REGION_TREES))
+
+$(REGION_SRC)/applied: $(REGION_SRC)/inputs.sha
+	rm -rf $(REGION_SRC)/rtl $(REGION_SRC)/model $(REGION_SRC)/tb $(REGION_SRC)/tests
+	tar -cf - $(REGION_COPIED) | tar -xf - -C $(REGION_SRC)
+	$(foreach patch,$(REGION_PATCHES),patch -d $(REGION_SRC) -p1 --no-backup-if-mismatch < $(patch) && ) true
+	touch $@
+
+region_sources: $(REGION_SRC)/applied
+
+region_design = $(shell python3 -c "import json; d = json.load(open('$(REGION_DESIGN)')); print(' '.join($(1)))")
+
+REGION_RTL   = $(call region_design,d['files'])
+REGION_BENCH = $(call region_design,d['bench']['files'])
+REGION_RUNS  = $(call region_design,['|'.join(run.split()) for run in d['bench']['plusargs']])
+
+# Every run of the patched bench on the patched RTL
+region_bench: $(REGION_SRC)/applied $(CELL_MODELS)/files.f
+	@mkdir -p $(REGION)/bench
+	$(foreach run,$(REGION_RUNS),$(call SIMULATE,$(BENCH_TOP),$(call SIMULATE_LIST,$(CELL_MODELS)/files.f) $(MACRO_MODELS) $(REGION_RTL) $(REGION_BENCH),$(subst |, ,$(run))) 2>&1 | tee $(REGION)/bench/run.log && grep -q '^BENCH PASS' $(REGION)/bench/run.log && ) true
+
+# The patched RTL as the frozen base was synthesized, for sign-off's
+# equivalence check and the proofs' hints
+$(REGION)/synth/inputs.sha: $(REGION_SRC)/applied $(REGION_DESIGN) tools/synth.tcl constraints/func.sdc FORCE
+	$(call stamp,$(FLOW_SETTINGS))
+
+$(REGION)/synth/$(DESIGN).v: $(REGION)/synth/inputs.sha
+	DESIGN_JSON=$(REGION_DESIGN) SYNTH_OUT=$(@D) SYNTH_PERIOD=$(REPAIR_PERIOD) SYNTH_MACRO_DERATE=$(MACRO_LATE_DERATE) \
+	    THREADS=$(THREADS) $(SYNTH) 2>&1 | tee $(@D)/synth.log
+
+region_synth: $(REGION)/synth/$(DESIGN).v
+
+# The region logic alone, with the frozen netlist's polarity at its ports
+REGION_LOGIC := $(REGION)/logic/thp_region_netlist.v
+
+$(REGION)/logic/inputs.sha: $(REGION_SRC)/applied eco/region/thp_region_netlist.v tools/synth_region.tcl constraints/region.sdc FORCE
+	$(call stamp,)
+
+$(REGION_LOGIC): $(REGION)/logic/inputs.sha
+	REGION_SOURCES="$(REGION_SRC)/rtl/thp_region.v eco/region/thp_region_netlist.v" REGION_SDC=constraints/region.sdc \
+	    REGION_OUT=$(@D) $(SYNTH_REGION) 2>&1 | tee $(@D)/synth.log
+
+region_logic: $(REGION_LOGIC)
+
+# Each released revision gets the same edit on its final database, then one
+# timing round at its own period.
+REGION_REVISIONS     := base eco
+REGION_FROM_base     := $(FLOW)/final
+REGION_FROM_eco      := $(ECO_FINAL)
+REGION_STAMP_base    := $(FLOW)/final/$(DESIGN).odb
+REGION_STAMP_eco     := $(ECO_FINAL)/$(DESIGN).odb
+REGION_PERIOD_base   := $(BASE_PERIOD)
+REGION_PERIOD_eco    := $(ECO_PERIOD)
+REGION_DISPLACEMENT  := 20
+REGION_TAPS          := 4
+
+# $(call region_rules,REVISION)
+define region_rules
+$(REGION)_$(1)/edit/inputs.sha: $(REGION_STAMP_$(1)) $(REGION_LOGIC) eco/region.tcl scripts/merge_gds.py $(LAYOUT_COMMON) FORCE
+	$$(call stamp,$(REGION_PERIOD_$(1)) $(REGION_DISPLACEMENT) $(REGION_TAPS) $(MACRO_LATE_DERATE))
+
+$(REGION)_$(1)/edit/$(DESIGN).odb: $(REGION)_$(1)/edit/inputs.sha
+	@rm -f $$@
+	CORE_CLK_PERIOD=$(REGION_PERIOD_$(1)) MACRO_LATE_DERATE=$(MACRO_LATE_DERATE) REGION_INPUT=$(REGION_FROM_$(1))/$(DESIGN).odb \
+	    REGION_NETLIST=$(REGION_LOGIC) REGION_OUT=$$(@D) REGION_TAPS=$(REGION_TAPS) REGION_DISPLACEMENT=$(REGION_DISPLACEMENT) \
+	    $(LAYOUT) eco/region.tcl 2>&1 | tee $$(@D)/edit.log
+
+$(REGION)_$(1)/edit/$(DESIGN).def $(REGION)_$(1)/edit/$(DESIGN).v: $(REGION)_$(1)/edit/$(DESIGN).odb
+
+$(REGION)_$(1)/round1/inputs.sha: $(REGION)_$(1)/edit/$(DESIGN).odb eco/round1.tcl eco/config.mk scripts/merge_gds.py $(LAYOUT_COMMON) FORCE
+	$$(call stamp,$(REGION_PERIOD_$(1)) $(MACRO_LATE_DERATE))
+
+$(REGION)_$(1)/round1/$(DESIGN).odb: $(REGION)_$(1)/round1/inputs.sha
+	@rm -f $$@
+	CORE_CLK_PERIOD=$(REGION_PERIOD_$(1)) ECO_PERIOD=$(REGION_PERIOD_$(1)) MACRO_LATE_DERATE=$(MACRO_LATE_DERATE) \
+	    ECO_INPUT=$(REGION)_$(1)/edit/$(DESIGN).odb ECO_OUT=$$(@D) $(LAYOUT) eco/round1.tcl 2>&1 | tee $$(@D)/round.log
+
+$(REGION)_$(1)/round1/$(DESIGN).def $(REGION)_$(1)/round1/$(DESIGN).v $(REGION)_$(1)/round1/$(DESIGN).gds: $(REGION)_$(1)/round1/$(DESIGN).odb
+
+$(addprefix $(REGION)_$(1)/final/$(DESIGN),.odb .def .v .gds): $(REGION)_$(1)/final/%: $(REGION)_$(1)/round1/%
+	@mkdir -p $$(@D)
+	ln -f $$< $$@
+
+$(REGION)_$(1)/final/changes.rpt: $(REGION)_$(1)/final/$(DESIGN).def scripts/eco_changes.py
+	python3 scripts/eco_changes.py --base $(REGION_FROM_$(1))/$(DESIGN).def --eco $$< --limit $(ECO_CHANGE_SHARE) --report $$@.new
+	mv -f $$@.new $$@
+
+region_$(1): $(addprefix $(REGION)_$(1)/final/$(DESIGN),.odb .def .v .gds) $(REGION)_$(1)/final/changes.rpt
+	python3 scripts/slvt_share.py $(REGION)_$(1)/final/$(DESIGN).def --limit $(ECO_SLVT_SHARE)
+
+# The revision's netlist against the patched RTL, with the patched
+# synthesis stages as hints. The prover works in the real build folder.
+equiv_region_$(1): $(REGION)_$(1)/final/$(DESIGN).v $(REGION)/synth/$(DESIGN).v
+	@mkdir -p $(REGION)/equiv_$(1)
+	$(call PREPARE_PROOF,$$<,$(REGION)/equiv_$(1),$(SCAN_OUTPUTS),$(SCAN_HELD),$(REGION)/synth/stages,$(REGION_DESIGN)) \
+	    2>&1 | tee $(REGION)/equiv_$(1)/prepare.log
+	$(call PROVE,$(REGION),equiv_$(1)/equiv.yaml) 2>&1 | tee $(abspath $(REGION))/equiv_$(1)/equiv.log
+endef
+$(foreach revision,$(REGION_REVISIONS),$(eval $(call region_rules,$(revision))))
