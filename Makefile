@@ -291,7 +291,7 @@ versions:
 # Hand-off views, checks of the final layout and sign-off
 # ------------------------------------------------------------------------------
 
-.PHONY: views scan_sim_final clocks signoff signoff_base
+.PHONY: views views_101 scan_sim_final clocks signoff signoff_base
 
 # The ECO revision's final layout, on the same outline, pins and tree
 ECO_BUILD ?= build/eco_revision
@@ -304,8 +304,8 @@ FINAL      := $(FLOW)/final/$(DESIGN)
 $(FINAL).gds $(FINAL).v $(FINAL).def: $(FINAL).odb
 $(ECO_FINAL)/$(DESIGN).gds: $(ECO_FINAL)/$(DESIGN).odb
 
-# Views of each revision
-VIEW_REVISIONS := base eco
+# Views of each revision, release 1.0.1's two and release 1.1's two
+VIEW_REVISIONS := base eco r11_base r11_eco
 VIEW_MODES     := func shift
 VIEW_CORNERS   := ss ff
 
@@ -320,6 +320,18 @@ VIEW_OUT_eco       := $(ECO_BUILD)/views
 VIEW_WORK_eco      := $(ECO_BUILD)/views_work
 VIEW_PERIOD_eco    := $(ECO_PERIOD)
 VIEW_SETTINGS_eco  := CORE_CLK_PERIOD=$(ECO_PERIOD)
+
+VIEW_FINAL_r11_base    := build/region_base/final
+VIEW_OUT_r11_base      := build/region_base/views
+VIEW_WORK_r11_base     := build/region_base/views_work
+VIEW_PERIOD_r11_base   := $(BASE_PERIOD)
+VIEW_SETTINGS_r11_base :=
+
+VIEW_FINAL_r11_eco     := build/region_eco/final
+VIEW_OUT_r11_eco       := build/region_eco/views
+VIEW_WORK_r11_eco      := build/region_eco/views_work
+VIEW_PERIOD_r11_eco    := $(ECO_PERIOD)
+VIEW_SETTINGS_r11_eco  := CORE_CLK_PERIOD=$(ECO_PERIOD)
 
 # The views follow the signed-off constraints, so the SDC is read without
 # the flow's settings. The base revision takes the SDC's own period, and
@@ -375,11 +387,24 @@ views_base: $(call view_files,base) scripts/check_views.tcl
 	exit $$status
 
 # The abstract and both models of each revision and mode are read back in a
-# fresh session, and the two revisions' models compared. Every check runs,
-# and the target fails if any failed.
+# fresh session, and the two revisions' models of each release compared.
+# Every check runs, and the target fails if any failed.
 views: $(foreach revision,$(VIEW_REVISIONS),$(call view_files,$(revision))) scripts/check_views.tcl scripts/compare_views.py
 	status=0; \
 	$(foreach revision,$(VIEW_REVISIONS),$(foreach mode,$(VIEW_MODES),\
+	    $(call view_env,$(revision)) VIEW_MODE=$(mode) $(LAYOUT) scripts/check_views.tcl 2>&1 \
+	    | tee $(VIEW_WORK_$(revision))/check_$(mode).log || status=1;)) \
+	python3 scripts/compare_views.py --base $(VIEW_WORK_base) --eco $(VIEW_WORK_eco) \
+	    --modes $(VIEW_MODES) 2>&1 | tee $(VIEW_WORK_eco)/compare.log || status=1; \
+	python3 scripts/compare_views.py --base $(VIEW_WORK_r11_base) --eco $(VIEW_WORK_r11_eco) \
+	    --modes $(VIEW_MODES) 2>&1 | tee $(VIEW_WORK_r11_eco)/compare.log || status=1; \
+	exit $$status
+
+# The views of release 1.0.1's two revisions alone, as that release was
+# signed off
+views_101: $(call view_files,base) $(call view_files,eco) scripts/check_views.tcl scripts/compare_views.py
+	status=0; \
+	$(foreach revision,base eco,$(foreach mode,$(VIEW_MODES),\
 	    $(call view_env,$(revision)) VIEW_MODE=$(mode) $(LAYOUT) scripts/check_views.tcl 2>&1 \
 	    | tee $(VIEW_WORK_$(revision))/check_$(mode).log || status=1;)) \
 	python3 scripts/compare_views.py --base $(VIEW_WORK_base) --eco $(VIEW_WORK_eco) \
@@ -435,14 +460,15 @@ signoff_base: final views_base
 	@echo; cat $(SIGNOFF_SUMMARY)
 	@! grep -q '^FAIL' $(SIGNOFF_SUMMARY)
 
-# Both revisions, one whole run after the other, then the views of both.
-# The ECO revision goes first, so that a clean checkout shows it building
-# the frozen base on its own. Every part runs even after one fails.
-signoff:
+# Release 1.0.1: both revisions, one whole run after the other, then the
+# views of both. The ECO revision goes first, so that a clean checkout shows
+# it building the frozen base on its own. Every part runs even after one
+# fails.
+signoff_101:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff_eco || status=1; \
 	$(MAKE) --no-print-directory signoff_base || status=1; \
-	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory views_101 || status=1; \
 	cat $(SIGNOFF_SUMMARY) $(SIGNOFF_ECO_SUMMARY); \
 	exit $$status
 
@@ -644,5 +670,56 @@ equiv_region_$(1): $(REGION)_$(1)/final/$(DESIGN).v $(REGION)/synth/$(DESIGN).v
 	$(call PREPARE_PROOF,$$<,$(REGION)/equiv_$(1),$(SCAN_OUTPUTS),$(SCAN_HELD),$(REGION)/synth/stages,$(REGION_DESIGN)) \
 	    2>&1 | tee $(REGION)/equiv_$(1)/prepare.log
 	$(call PROVE,$(REGION),equiv_$(1)/equiv.yaml) 2>&1 | tee $(abspath $(REGION))/equiv_$(1)/equiv.log
+
+# Shift through every chain of the revision's final netlist
+$(REGION)_$(1)/final/scan_chains.tsv: $(REGION)_$(1)/final/$(DESIGN).odb flow/scan_trace.tcl
+	SCAN_DB=$$< SCAN_CHAINS=$$@ $(LAYOUT) flow/scan_trace.tcl 2>&1 | tee $$(@D)/scan_trace.log
+
+scan_sim_region_$(1): $(REGION)_$(1)/final/scan_chains.tsv $(REGION)_$(1)/final/$(DESIGN).v
+	python3 scripts/scan_shift.py --chains $$< --netlist $(REGION)_$(1)/final/$(DESIGN).v --out $(REGION)_$(1)/scan_sim
+	$(call SIMULATE,scan_shift_tb,$(call SIMULATE_LIST,$(REGION)_$(1)/scan_sim/files.f),) 2>&1 | tee $(REGION)_$(1)/scan_sim/sim.log
+	grep -q 'scan shift: every chain passed' $(REGION)_$(1)/scan_sim/sim.log
+
+# The revision's views alone, checked as in make views
+views_r11_$(1): $(call view_files,r11_$(1)) scripts/check_views.tcl
+	status=0; \
+	$(foreach mode,$(VIEW_MODES),\
+	    $(call view_env,r11_$(1)) VIEW_MODE=$(mode) $(LAYOUT) scripts/check_views.tcl 2>&1 \
+	    | tee $(VIEW_WORK_r11_$(1))/check_$(mode).log || status=1;) \
+	exit $$$$status
+
+# The whole sign-off of the revision's configuration, then the proof, the
+# limits that sign-off does not judge, the four-state reset check on
+# release 1.1's RTL and the scan shift, each run even after one fails
+signoff_r11_$(1): SIGNOFF_SUMMARY = build/signoff_r11_$(1).summary
+signoff_r11_$(1): region_$(1) views_r11_$(1) $(REGION)/synth/$(DESIGN).v
+	@rm -f $$(SIGNOFF_SUMMARY)
+	$$(call signoff_step,sign-off run,$(SIGNOFF_ENV) signoff run $(SIGNOFF_R11_$(1)) -j $(SIGNOFF_JOBS) \
+	    --out build/signoff_r11_$(1) $$(SIGNOFF_FLAGS) 2>&1 | tee build/signoff_r11_$(1).log)
+	@verdict=$$$$(grep -h '^SIGNOFF ' build/signoff_r11_$(1).log | tail -n 1); echo "      $$$${verdict:-no verdict}" >> $$(SIGNOFF_SUMMARY)
+	$$(call signoff_step,proof against release 1.1's RTL,$(MAKE) --no-print-directory equiv_region_$(1))
+	$$(call signoff_step,SLVT share,python3 scripts/slvt_share.py $(REGION)_$(1)/final/$(DESIGN).def --limit $(ECO_SLVT_SHARE))
+	$$(call signoff_step,instances changed,python3 scripts/eco_changes.py --base $(REGION_FROM_$(1))/$(DESIGN).def \
+	    --eco $(REGION)_$(1)/final/$(DESIGN).def --limit $(ECO_CHANGE_SHARE))
+	$$(call signoff_step,four-state reset check on release 1.1's RTL,$(MAKE) --no-print-directory xcheck XCHECK_RTL="$$(REGION_RTL)")
+	$$(call signoff_step,scan shift on the final netlist,$(MAKE) --no-print-directory scan_sim_region_$(1))
+	@echo; cat $$(SIGNOFF_SUMMARY)
+	@! grep -q '^FAIL' $$(SIGNOFF_SUMMARY)
 endef
+SIGNOFF_R11_base := signoff/thp_tributary_r11.toml
+SIGNOFF_R11_eco  := signoff/thp_tributary_eco_r11.toml
 $(foreach revision,$(REGION_REVISIONS),$(eval $(call region_rules,$(revision))))
+
+.PHONY: scan_sim_region_base scan_sim_region_eco views_r11_base views_r11_eco
+
+# Release 1.1: both revisions, one whole run after the other, then the views
+# of all four layouts. From a clean checkout this builds both frozen
+# revisions of release 1.0.1 on the way. Every part runs even after one
+# fails.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff_r11_eco || status=1; \
+	$(MAKE) --no-print-directory signoff_r11_base || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
+	cat build/signoff_r11_eco.summary build/signoff_r11_base.summary; \
+	exit $$status

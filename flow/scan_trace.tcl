@@ -7,7 +7,10 @@
 # that repair and hold fixing put on it. The list has the stitch's form, for
 # the shift simulation.
 
-read_db $::env(FLOW_OUT)/final/$::env(DESIGN_NAME).odb
+# The base's final database, or another layout's (SCAN_DB)
+set scan_db $::env(FLOW_OUT)/final/$::env(DESIGN_NAME).odb
+if {[info exists ::env(SCAN_DB)]} { set scan_db $::env(SCAN_DB) }
+read_db $scan_db
 set block [ord::get_db_block]
 
 set scan_max_chain 600
