@@ -583,6 +583,20 @@ $(REGION_SRC)/applied: $(REGION_SRC)/inputs.sha
 
 region_sources: $(REGION_SRC)/applied
 
+# Release 1.1's model: its tests, the search of the supported region (about
+# 15 minutes on four threads) and the figure of the hold, which is committed
+.PHONY: region_model region_search region_figure
+
+region_model: $(REGION_SRC)/applied
+	cd $(REGION_SRC)/model && python3 -m pytest -q -p no:cacheprovider
+
+region_search: $(REGION_SRC)/applied
+	@mkdir -p $(REGION)/search
+	cd $(REGION_SRC)/model && python3 region.py 2>&1 | tee $(abspath $(REGION))/search/region.log
+
+region_figure: $(REGION_SRC)/applied
+	python3 $(REGION_SRC)/model/region_figure.py 2>&1 | tee $(REGION)/region_figure.log
+
 region_design = $(shell python3 -c "import json; d = json.load(open('$(REGION_DESIGN)')); print(' '.join($(1)))")
 
 REGION_RTL   = $(call region_design,d['files'])

@@ -34,6 +34,10 @@ step model python3 -m pytest -q model
 # Function checks of the sign-off command
 step function signoff run signoff/thp_tributary.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" --out "$OUT/signoff_function"
 
+# Release 1.1's model and function checks, on the patched copy
+step model_r11 make region_model
+step function_r11 signoff run signoff/thp_tributary_r11.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" --out "$OUT/signoff_function_r11"
+
 # Four-state reset check
 step xcheck make xcheck
 
