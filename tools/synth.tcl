@@ -109,8 +109,19 @@ write_reference -findings $out_dir/reference.findings $out_dir/reference.v
 # Synthesis
 # ------------------------------------------------------------------------------
 
+# A later run after a small change of the RTL builds its operators as an
+# earlier run did (SYNTH_LIKE, written by that run under SYNTH_CHOICES), so
+# that its netlist can be proved against the earlier one's layout.
+set choices_out [setting SYNTH_CHOICES ""]
+set like_file   [setting SYNTH_LIKE    ""]
+
 file delete -force $out_dir/stages
-synthesize -stages $out_dir/stages
+if {$like_file ne ""} {
+    synthesize -stages $out_dir/stages -like $like_file
+} else {
+    synthesize -stages $out_dir/stages
+}
+if {$choices_out ne ""} { report_choices > $choices_out }
 
 write_netlist -flat -paths $out_dir/$top.v
 write_register_record -flat $out_dir/registers.txt
