@@ -575,11 +575,13 @@ REGION_COPIED  := $(shell git ls-files $(REGION_TREES) 2>/dev/null)
 $(REGION_SRC)/inputs.sha: $(REGION_COPIED) $(REGION_PATCHES) FORCE
 	$(call stamp,$(REGION_TREES))
 
+# The copy's mark holds its inputs' hashes, so that the stages that take the
+# mark as an input follow the sources and patches.
 $(REGION_SRC)/applied: $(REGION_SRC)/inputs.sha
 	rm -rf $(REGION_SRC)/rtl $(REGION_SRC)/model $(REGION_SRC)/tb $(REGION_SRC)/tests
 	tar -cf - $(REGION_COPIED) | tar -xf - -C $(REGION_SRC)
 	$(foreach patch,$(REGION_PATCHES),patch -d $(REGION_SRC) -p1 --no-backup-if-mismatch < $(patch) && ) true
-	touch $@
+	cp $< $@
 
 region_sources: $(REGION_SRC)/applied
 
@@ -609,20 +611,32 @@ region_bench: $(REGION_SRC)/applied $(CELL_MODELS)/files.f
 	$(foreach run,$(REGION_RUNS),$(call SIMULATE,$(BENCH_TOP),$(call SIMULATE_LIST,$(CELL_MODELS)/files.f) $(MACRO_MODELS) $(REGION_RTL) $(REGION_BENCH),$(subst |, ,$(run))) 2>&1 | tee $(REGION)/bench/run.log && grep -q '^BENCH PASS' $(REGION)/bench/run.log && ) true
 
 # The patched RTL as the frozen base was synthesized, for sign-off's
-# equivalence check and the proofs' hints
-$(REGION)/synth/inputs.sha: $(REGION_SRC)/applied $(REGION_DESIGN) tools/synth.tcl constraints/func.sdc FORCE
+# equivalence check and the proofs' hints. Release 1.0.1's synthesis is run
+# again beside it to write how it built its operators, and the patched RTL
+# is built the same way, so that its netlist matches the frozen layouts'
+# outside the change.
+$(REGION)/synth101/inputs.sha: design.json $(RTL) tools/synth.tcl constraints/func.sdc FORCE
+	$(call stamp,$(FLOW_SETTINGS))
+
+$(REGION)/synth101/choices.txt: $(REGION)/synth101/inputs.sha
+	SYNTH_OUT=$(@D) SYNTH_CHOICES=$@ SYNTH_PERIOD=$(REPAIR_PERIOD) SYNTH_MACRO_DERATE=$(MACRO_LATE_DERATE) \
+	    THREADS=$(THREADS) $(SYNTH) 2>&1 | tee $(@D)/synth.log
+
+$(REGION)/synth/inputs.sha: $(REGION_SRC)/applied $(REGION_DESIGN) $(REGION)/synth101/choices.txt tools/synth.tcl constraints/func.sdc FORCE
 	$(call stamp,$(FLOW_SETTINGS))
 
 $(REGION)/synth/$(DESIGN).v: $(REGION)/synth/inputs.sha
-	DESIGN_JSON=$(REGION_DESIGN) SYNTH_OUT=$(@D) SYNTH_PERIOD=$(REPAIR_PERIOD) SYNTH_MACRO_DERATE=$(MACRO_LATE_DERATE) \
-	    THREADS=$(THREADS) $(SYNTH) 2>&1 | tee $(@D)/synth.log
+	DESIGN_JSON=$(REGION_DESIGN) SYNTH_OUT=$(@D) SYNTH_LIKE=$(REGION)/synth101/choices.txt SYNTH_PERIOD=$(REPAIR_PERIOD) \
+	    SYNTH_MACRO_DERATE=$(MACRO_LATE_DERATE) THREADS=$(THREADS) $(SYNTH) 2>&1 | tee $(@D)/synth.log
 
 region_synth: $(REGION)/synth/$(DESIGN).v
 
 # The region logic alone, with the frozen netlist's polarity at its ports
 REGION_LOGIC := $(REGION)/logic/thp_region_netlist.v
 
-$(REGION)/logic/inputs.sha: $(REGION_SRC)/applied eco/region/thp_region_netlist.v tools/synth_region.tcl constraints/region.sdc FORCE
+$(REGION_SRC)/rtl/thp_region.v: $(REGION_SRC)/applied
+
+$(REGION)/logic/inputs.sha: $(REGION_SRC)/rtl/thp_region.v eco/region/thp_region_netlist.v tools/synth_region.tcl constraints/region.sdc FORCE
 	$(call stamp,)
 
 $(REGION_LOGIC): $(REGION)/logic/inputs.sha

@@ -731,7 +731,7 @@ diff -ruN a/model/test_model.py b/model/test_model.py
      assert settled([c1 for c1, _, _ in trace[800:]], -128, 2)
  
  
-@@ -370,3 +377,178 @@
+@@ -370,3 +377,191 @@
      run_gaps(tributary, 4)
      assert tributary.acc_c1 == 5 << model.FRACTION_BITS
      assert tributary.acc_c2 == 4
@@ -812,6 +812,19 @@ diff -ruN a/model/test_model.py b/model/test_model.py
 +    step(tributary, g1=4, g2=g2)
 +    assert tributary.acc_c1 == (c1_acc + 4 if c1_applied else c1_acc)
 +    assert tributary.acc_c2 == (c2_acc + g2 if c2_applied else c2_acc)
++
++
++# From C1 = -1 a positive step that carries C1 to 0 moves toward zero and is
++# applied, although the pair stays beyond the edge (1 + 126, then 0 + 126).
++def test_step_from_minus_one_to_zero_is_applied():
++    tributary = started(model.ENABLE_DENSE)
++    tributary.acc_c1, tributary.acc_c2 = -2, 63 * UNIT
++    assert edge_bit(tributary)
++    step(tributary, g1=4)
++    assert tributary.acc_c1 == 2
++    assert tributary.acc_c2 == 63 * UNIT
++    step(tributary, g1=-4)
++    assert tributary.acc_c1 == 2
 +
 +
 +# Tap 3 is masked in the word and tap 5 is not enabled. Both keep their
@@ -936,20 +949,24 @@ diff -ruN a/model/thp_model.py b/model/thp_model.py
  
  
  # ------------------------------------------------------------------------------
-@@ -84,6 +90,23 @@
+@@ -84,6 +90,27 @@
      return max(DELAY_MIN, min(DELAY_MAX, delay))
  
  
-+def outward(step, value):
-+    return (step > 0 and value >= 0) or (step < 0 and value < 0)
++# A positive step moves away from zero from a value of zero or more, a
++# negative one when the value after it is negative, so -1 to 0 moves in.
++def outward(step, before, after):
++    return (step > 0 and before >= 0) or (step < 0 and after < 0)
 +
 +
 +# Steps of one error word judged together against one bound. The values
 +# after the steps are taken without the accumulators' saturation.
 +def held_steps(accumulators, steps, weights, bound):
++    before = [acc >> FRACTION_BITS for acc in accumulators]
 +    after = [(acc + step) >> FRACTION_BITS for acc, step in zip(accumulators, steps)]
 +    beyond = sum(weight * abs(value) for weight, value in zip(weights, after)) > bound
-+    return [beyond and outward(step, value) for step, value in zip(steps, after)]
++    return [beyond and outward(step, old, new)
++            for step, old, new in zip(steps, before, after)]
 +
 +
 +def on_edge(c1, c2, refl):
@@ -960,7 +977,7 @@ diff -ruN a/model/thp_model.py b/model/thp_model.py
  # ------------------------------------------------------------------------------
  # Tributary
  # ------------------------------------------------------------------------------
-@@ -94,13 +117,15 @@
+@@ -94,13 +121,15 @@
  # adds its step for block b + step_lag, where step_lag = LATENCY + E + 2.
  # A register write through write() is taken as made between the last block
  # run and the next. Values set through commit() are in use from the next
@@ -978,7 +995,7 @@ diff -ruN a/model/thp_model.py b/model/thp_model.py
          self.reset()
  
      def reset(self):
-@@ -237,7 +262,8 @@
+@@ -237,7 +266,8 @@
          if address == ADDR_STATUS:
              return ((STATUS_LATE if self.late else 0) | (STATUS_ARMED if self.armed else 0) |
                      (STATUS_FILLED if self.block_count >= FILL_BLOCKS else 0) |
@@ -988,7 +1005,7 @@ diff -ruN a/model/thp_model.py b/model/thp_model.py
          if address == ADDR_BLOCK_COUNT:
              return self.count
          if address == ADDR_COMMIT:
-@@ -291,15 +317,29 @@
+@@ -291,15 +321,29 @@
  
          self.steps.setdefault(block + self.step_lag, []).append((g1, g2, gr))
  

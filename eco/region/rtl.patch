@@ -10,7 +10,7 @@ diff -ruN a/rtl/thp_coef.v b/rtl/thp_coef.v
    localparam [10:0] DELAY_MIN      = 11'd448;
    localparam [10:0] DELAY_MAX      = 11'd1984;
  
-@@ -240,6 +240,22 @@
+@@ -240,6 +240,19 @@
    wire [TAPS-1:0] apply_delay = {TAPS{commit_apply}} & set_delay;
  
    // ==========================================================================
@@ -18,7 +18,7 @@ diff -ruN a/rtl/thp_coef.v b/rtl/thp_coef.v
 +  // ==========================================================================
 +
 +  // A step that would take a coefficient out of the region, or further
-+  // out, is replaced by a zero step. The region's logic follows the
++  // out, leaves its accumulator as it was. The region's logic follows the
 +  // reflection taps.
 +  wire [TAPS*13-1:0] refl_accumulators;
 +  wire               hold_c1;
@@ -26,41 +26,38 @@ diff -ruN a/rtl/thp_coef.v b/rtl/thp_coef.v
 +  wire [TAPS-1:0]    hold_refl;
 +  wire               region_edge;
 +
-+  wire [3:0] applied_c1 = hold_c1 ? 4'd0 : step_c1;
-+  wire [3:0] applied_c2 = hold_c2 ? 4'd0 : step_c2;
-+
 +  // ==========================================================================
    // Dense coefficients
    // ==========================================================================
  
-@@ -312,7 +328,7 @@
+@@ -311,7 +324,7 @@
+       accumulator_c1 <= 17'd0;
      else if (apply_c1)
        accumulator_c1 <= {commit_c1, 8'd0};
-     else
--      accumulator_c1 <= dense_sum(accumulator_c1, step_c1);
-+      accumulator_c1 <= dense_sum(accumulator_c1, applied_c1);
+-    else
++    else if (!hold_c1)
+       accumulator_c1 <= dense_sum(accumulator_c1, step_c1);
  
    thp_clock_gate u_gate_c2 (
-     .clk         (clk),
-@@ -327,7 +343,7 @@
+@@ -326,7 +339,7 @@
+       accumulator_c2 <= 17'd0;
      else if (apply_c2)
        accumulator_c2 <= {commit_c2, 8'd0};
-     else
--      accumulator_c2 <= dense_sum(accumulator_c2, step_c2);
-+      accumulator_c2 <= dense_sum(accumulator_c2, applied_c2);
+-    else
++    else if (!hold_c2)
+       accumulator_c2 <= dense_sum(accumulator_c2, step_c2);
  
    // ==========================================================================
-   // Reflection taps
-@@ -415,7 +431,7 @@
+@@ -414,7 +427,7 @@
+           accumulator_refl <= 13'd0;
          else if (apply_refl[t])
            accumulator_refl <= {commit_refl, 8'd0};
-         else
--          accumulator_refl <= refl_sum(accumulator_refl, step_refl[4*t +: 4]);
-+          accumulator_refl <= refl_sum(accumulator_refl, hold_refl[t] ? 4'd0 : step_refl[4*t +: 4]);
+-        else
++        else if (!hold_refl[t])
+           accumulator_refl <= refl_sum(accumulator_refl, step_refl[4*t +: 4]);
  
        thp_clock_gate u_gate_delay (
-         .clk         (clk),
-@@ -431,10 +447,28 @@
+@@ -431,10 +444,28 @@
            delay <= commit_delay;
  
        assign refl_in_use[5*t +: 5]    = accumulator_refl[12:8];
@@ -89,7 +86,7 @@ diff -ruN a/rtl/thp_coef.v b/rtl/thp_coef.v
    // ==========================================================================
    // Block snapshot
    // ==========================================================================
-@@ -663,7 +697,7 @@
+@@ -663,7 +694,7 @@
          ADDR_ID:        read_value = ID_VALUE;
          ADDR_CONTROL:   read_value = {{(24-TAPS){1'b0}}, adapt_refl_enable, 7'd0, adapt_dense_enable};
          ADDR_ERR_DELAY: read_value = {28'd0, err_delay};
@@ -101,7 +98,7 @@ diff -ruN a/rtl/thp_coef.v b/rtl/thp_coef.v
 diff -ruN a/rtl/thp_region.v b/rtl/thp_region.v
 --- a/rtl/thp_region.v
 +++ b/rtl/thp_region.v
-@@ -0,0 +1,158 @@
+@@ -0,0 +1,163 @@
 +// ----------------------------------------------------------------------------
 +// thp_region.v
 +// Supported coefficient region: held steps and edge flag
@@ -132,11 +129,13 @@ diff -ruN a/rtl/thp_region.v b/rtl/thp_region.v
 +  // ==========================================================================
 +
 +  // A step changes the coefficient in use by at most one, where the
-+  // fraction bits carry or borrow, and so its magnitude by +1, 0 or -1. The
-+  // region is judged on the sum of magnitudes before the steps, which
-+  // depends on the accumulators alone, plus those changes, so that the path
-+  // from the step registers stays short.
-+  function [3:0] change;
++  // fraction bits carry or borrow, and so its magnitude by +1, 0 or -1. A
++  // positive step moves away from zero from a value of zero or more, a
++  // negative one when the value after it is negative. The region is judged
++  // on the sum of magnitudes before the steps, which depends on the
++  // accumulators alone, plus those changes, so that the path from the step
++  // registers stays short.
++  function [2:0] change;
 +    input [8:0] current;
 +    input [7:0] fraction;
 +    input [3:0] step;
@@ -157,8 +156,8 @@ diff -ruN a/rtl/thp_region.v b/rtl/thp_region.v
 +      shrinks        = crossing & ~zero & (current[8] != step[3]);
 +      negative_after = (current[8] & ~(crossing & ~step[3] & (current == 9'h1ff))) |
 +                       (zero & crossing & step[3]);
-+      outward        = (~step[3] & (step != 4'd0) & ~negative_after) | (step[3] & negative_after);
-+      change         = {outward, grows, shrinks, crossing};
++      outward        = (~step[3] & (step != 4'd0) & ~current[8]) | (step[3] & negative_after);
++      change         = {outward, grows, shrinks};
 +    end
 +  endfunction
 +
@@ -178,11 +177,14 @@ diff -ruN a/rtl/thp_region.v b/rtl/thp_region.v
 +    input [10:0] edge_value;
 +    input [4:0]  offset;
 +    reg   [31:0] above;
++    reg   [11:0] step_count;
 +    integer      index;
 +    begin
 +      above = 32'd0;
-+      for (index = 0; index < 32; index = index + 1)
-+        above[index] = {1'b0, sum} + index > {1'b0, edge_value} + offset;
++      for (index = 0; index < 32; index = index + 1) begin
++        step_count   = index[11:0];
++        above[index] = {1'b0, sum} + step_count > {1'b0, edge_value} + {7'd0, offset};
++      end
 +      beyond = above[offset + grows - shrinks];
 +    end
 +  endfunction
@@ -191,24 +193,24 @@ diff -ruN a/rtl/thp_region.v b/rtl/thp_region.v
 +  // Dense coefficients
 +  // ==========================================================================
 +
-+  wire [3:0] change_c1 = change(accumulator_c1[16:8], accumulator_c1[7:0], step_c1);
-+  wire [3:0] change_c2 = change(accumulator_c2[16:8], accumulator_c2[7:0], step_c2);
++  wire [2:0] change_c1 = change(accumulator_c1[16:8], accumulator_c1[7:0], step_c1);
++  wire [2:0] change_c2 = change(accumulator_c2[16:8], accumulator_c2[7:0], step_c2);
 +
 +  wire [10:0] dense_before = {1'b0, magnitude(accumulator_c1[16:8])} +
 +                             {magnitude(accumulator_c2[16:8]), 1'b0};
-+  wire [4:0]  dense_grows   = {4'd0, change_c1[2]} + {3'd0, change_c2[2], 1'b0};
-+  wire [4:0]  dense_shrinks = {4'd0, change_c1[1]} + {3'd0, change_c2[1], 1'b0};
++  wire [4:0]  dense_grows   = {4'd0, change_c1[1]} + {3'd0, change_c2[1], 1'b0};
++  wire [4:0]  dense_shrinks = {4'd0, change_c1[0]} + {3'd0, change_c2[0], 1'b0};
 +  wire        dense_beyond  = beyond(dense_before, dense_grows, dense_shrinks, EDGE_DENSE, 5'd3);
 +
-+  assign hold_c1 = dense_beyond & change_c1[3];
-+  assign hold_c2 = dense_beyond & change_c2[3];
++  assign hold_c1 = dense_beyond & change_c1[2];
++  assign hold_c2 = dense_beyond & change_c2[2];
 +
 +  // ==========================================================================
 +  // Reflection coefficients
 +  // ==========================================================================
 +
 +  // A tap that does not step keeps its value
-+  wire [TAPS*4-1:0] change_refl;
++  wire [TAPS*3-1:0] change_refl;
 +  wire [TAPS*10-1:0] refl_magnitude;
 +
 +  genvar t;
@@ -217,7 +219,7 @@ diff -ruN a/rtl/thp_region.v b/rtl/thp_region.v
 +      wire [12:0] accumulator = accumulator_refl[13*t +: 13];
 +      wire [3:0]  step        = step_refl_use[t] ? step_refl[4*t +: 4] : 4'd0;
 +
-+      assign change_refl[4*t +: 4]     = change({{4{accumulator[12]}}, accumulator[12:8]}, accumulator[7:0], step);
++      assign change_refl[3*t +: 3]      = change({{4{accumulator[12]}}, accumulator[12:8]}, accumulator[7:0], step);
 +      assign refl_magnitude[10*t +: 10] = magnitude({{4{accumulator[12]}}, accumulator[12:8]});
 +    end
 +  endgenerate
@@ -233,23 +235,23 @@ diff -ruN a/rtl/thp_region.v b/rtl/thp_region.v
 +  endfunction
 +
 +  function [4:0] count;
-+    input [TAPS*4-1:0] changes;
++    input [TAPS*3-1:0] changes;
 +    input integer      bit_index;
 +    integer            index;
 +    begin
 +      count = 5'd0;
 +      for (index = 0; index < TAPS; index = index + 1)
-+        count = count + {4'd0, changes[4*index + bit_index]};
++        count = count + {4'd0, changes[3*index + bit_index]};
 +    end
 +  endfunction
 +
 +  wire [10:0] refl_before  = refl_sum(refl_magnitude);
-+  wire        refl_beyond  = beyond(refl_before, count(change_refl, 2), count(change_refl, 1),
++  wire        refl_beyond  = beyond(refl_before, count(change_refl, 1), count(change_refl, 0),
 +                                    EDGE_REFL, TAPS[4:0]);
 +
 +  generate
 +    for (t = 0; t < TAPS; t = t + 1) begin : hold
-+      assign hold_refl[t] = refl_beyond & change_refl[4*t + 3];
++      assign hold_refl[t] = refl_beyond & change_refl[3*t + 2];
 +    end
 +  endgenerate
 +
