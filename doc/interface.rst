@@ -163,8 +163,12 @@ Shadow write and adaptation step on one field     Independent: the step changes 
                                                   use, the write changes the shadow.
 Commit and adaptation step at one edge            The committed value is taken; the step is
                                                   dropped for that field only.
-Step that would leave the supported region        Not applied (release 1.1): the accumulator
-                                                  keeps its value, fraction bits included.
+Steps of one error word that would leave the       The steps that move their coefficient away
+supported region                                  from zero are not applied (release 1.1),
+                                                  judged on the values after all of the
+                                                  word's steps (design specification, section
+                                                  4.4); the accumulator keeps its value,
+                                                  fraction bits included.
 Commit and a held step at one edge                The committed value is taken. The steps of
                                                   the other fields are judged on the values
                                                   that the steps alone would give, without
@@ -172,8 +176,9 @@ Commit and a held step at one edge                The committed value is taken. 
 Write and commit of a value outside the region    Used as written; STATUS.edge reads 1 and
                                                   adaptation moves the value only toward the
                                                   region.
-Adaptation on after a value outside the region    Steps away from zero are held, steps toward
-                                                  zero are applied.
+Adaptation on after a value outside the region    While the values after a word's steps lie
+                                                  outside, its steps away from zero are held
+                                                  and its steps toward zero are applied.
 Commit and a read of the same field               The read returns the old or the new value;
                                                   the order is free.
 Two writes of one field before a commit write     The last value is committed.

@@ -206,7 +206,9 @@ the value in use that its accumulator would hold after its step, formed
 without the accumulator's saturation. A tap that takes no step in the block
 (masked, or not enabled in CONTROL) keeps its value in the sum, and so does
 a dense coefficient whose step is zero. A step moves its coefficient away
-from zero when it is positive and C' >= 0, or negative and C' < 0.
+from zero when it is positive and the coefficient in use is 0 or more
+before it, or negative and C' < 0. A step from -1 to 0 therefore moves
+toward zero.
 
 - When abs(C1') + 2 abs(C2') > 125, a step of C1 or C2 that moves it away
   from zero is not applied.
@@ -215,11 +217,14 @@ from zero when it is positive and C' >= 0, or negative and C' < 0.
 - Every other step is added as in section 4.3.
 
 A step that is not applied leaves the accumulator, its fraction bits
-included, as it was. A coefficient set inside the region therefore never
-leaves it through adaptation, one outside is never moved further out, and a
-step back toward the region is always applied. The bounds are judged on
-the coefficients in use, not on the fraction bits, so the accumulators can
-move freely on the edge until a step would carry a coefficient beyond it.
+included, as it was. Without a commit, a set of coefficients inside the
+region therefore never leaves it through adaptation, a set outside never
+moves further out, and a step toward zero is always applied. The bounds
+are judged on the coefficients in use, not on the fraction bits, so the
+accumulators move freely on the edge until a step would carry a
+coefficient beyond it. Where the channel lies beyond the edge, adaptation
+stops on the edge and leaves that part of the channel uncancelled (section
+10.3).
 
 A value that is written and committed outside the region is used as
 written. Clipping it would need a rule for which coefficient of a pair to
@@ -227,11 +232,23 @@ change, and would make a read return another value than the one written.
 Adaptation then moves the coefficients only toward the region. A commit is
 not seen by the judgement of the same edge: the committed fields take their
 values (section 5.3), and the steps of the other fields are judged on the
-values that the steps alone would give.
+values that the steps alone would give. A commit that lands on the edge
+together with an outward step of another field can therefore leave the set
+beyond the bound, by up to 2 in abs(C1) + 2 abs(C2) (C2 committed, C1
+stepping, or C1 committed and C2 stepping) and by up to TAPS - 1 in the
+reflection sum, and the outward steps that follow are then held. Software
+that commits coefficients near the edge clears the adaptation enables in
+CONTROL around the commit to avoid this. Judging the committed values
+would put the commit's select ahead of the region logic, on paths that the
+frozen layouts cannot lengthen.
 
 STATUS.edge (bit 4, read only) reads 1 while abs(C1) + 2 abs(C2) >= 125 or
 the sum of abs(R_t) >= 16, for the coefficients in use. It follows the
-coefficients cycle by cycle and holds no state. The ID register reads
+coefficients cycle by cycle and holds no state, because a register for it
+cannot be added to the frozen layouts. A 1 means that an outward step can be
+held. Held on the edge, the sign-sign loop moves the coefficients in and
+out by one, so reads alternate between 0 and 1. Software tells a set on the
+edge from one beyond it by reading C1, C2 and R_t. The ID register reads
 0x5448_0101 from release 1.1.
 
 5 Coefficients, commits and masking
@@ -834,13 +851,48 @@ S        abs(C1)     Cost
 32       none        errors at C1 = 0
 =======  ==========  =================
 
-Above S = 16, RS can leave its range of [-1, 1) and saturates, so S = 16 is
-taken with the dense bound of 125. Four taps at -16 see a symbol error rate
+From S = 16 on, RS can leave its range of [-1, 1) and saturates: at S =
+16 only where a tap at -16 meets a sample of -4, or taps summing to 16 meet
+samples at the top of their range together, and by 1 LSB (for example
+(2048 + 32) >> 6 = 32, clipped to 31). The runs at S = 16, a single tap at
+-16 among them, saw no error, and S = 16 is taken with the dense bound of
+125. Four taps at -16 see a symbol error rate
 of 0.12. On the chosen region the model checked 150 boundary points (step 8
 along the edge, every point within 4 LSB of a vertex, all four quadrants)
 with ten reflection sets at S = 16 and all three seeds, and 57 interior
 points (step 16) with one seed, 156 million symbols, with no error. The
 largest residual on the boundary is 31.83 LSB, so the margin at the edge is
-0.17 LSB, and the first points beyond it, (126, 0) and S = 17 at C1 = 125,
-show error rates of 3e-6 to 1e-5. The edge is therefore soft: a longer run
+0.17 LSB, and the first points beyond it, (126, 0) with S = 16 and S = 17
+at C1 = 125, show error rates of 3e-6 to 1e-5. The edge is therefore soft: a longer run
 could move it in by an LSB or two.
+
+10.3 Adaptation at the edge
+---------------------------
+
+The figure was made by ``model/region_figure.py`` of the release 1.1
+sources (``make region_figure``, seed 7, 4,000 blocks, 2.9 s). C1 adapts
+from 100 with the noiseless receiver's error signs, toward a channel at
+c1 = 0.5 (C1 = 128) beyond the edge, once under release 1.0.1's rule and
+once with the hold, and toward a channel at C1 = 115 inside the region
+under both rules.
+
+.. image:: figures/region_clamp.png
+   :width: 100%
+
+The table gives the coefficient reached and the symbol error rate from
+block 2,500 on.
+
+==========  =============  ==========  =================
+Channel C1  Rule           C1 reached  Symbol error rate
+==========  =============  ==========  =================
+128         release 1.0.1  128         5.9e-2
+128         release 1.1    125         2.3e-4
+115         release 1.0.1  115         0
+115         release 1.1    115         0
+==========  =============  ==========  =================
+
+Without the hold the precoder follows the channel into the range where it
+makes errors of its own. With the hold it stops on the edge. The errors that
+remain come from the 3/256 of the channel that is left uncancelled, not
+from the precoder, and STATUS.edge shows the condition. Inside the region
+the two rules give the same run.
