@@ -366,3 +366,121 @@ the run that covers it.
        reaches one gate.
      - Testbench run ``test=core_resets`` at the minimum length; sign-off's
        ``slack`` check on the enables.
+
+5 Review of release 1.1
+=======================
+
+The change of release 1.1, adaptation held inside the supported region
+(design specification, sections 4.4 and 10.2), was reviewed before any of
+its layouts was signed off, by a reviewer who had only the requirements,
+the specification and the change (the specification's text and the RTL
+patch). The reviewer checked the region logic against a model of the rule
+on 650,000 random and corner vectors and found no difference, and reported
+the failing cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The change alters the function after freeze: ID reads 0x5448_0101,
+       and C1 = 125 (accumulator 0x07DFF) with a step of +1 is held where
+       the frozen RTL goes to 126, so release 1.1 cannot be proved against
+       the frozen RTL.
+     - serious
+     - Release 1.1 is a functional change made as an ECO. Release 1.0.1's
+       revisions keep the frozen RTL and its proofs. Release 1.1's RTL is a
+       patch on a copy, each 1.1 revision is proved against it and has its
+       own sign-off configuration, and the instances added, resized or
+       moved are counted against the 4% limit.
+     - ``make equiv_region_base`` and ``equiv_region_eco``; sign-off
+       configurations of ``thp_tributary-r11`` and ``thp_tributary-eco-r11``;
+       run f1 (0.44% and 0.48% of instances changed).
+   * - R2
+     - The loop from the accumulators through their magnitudes, the sum,
+       the compare and the held step back into the saturating add, as
+       patched, misses 675.6 ps by 244 ps with every cell SLVT in an
+       estimate on a stand-alone wrapper, and by 128 ps with the select
+       after the add.
+     - serious
+     - The held step selects the accumulator at its D pin, after the
+       frozen adder. The region is judged on the sum of magnitudes before
+       the steps plus each step's change of its magnitude, so that the
+       steps reach the hold through a few gates only. The logic is
+       synthesized on its own against 400 ps with SLVT allowed, and a
+       timing round follows the edit.
+     - Run f1: setup after the round +1.56 ps at 675.6 ps and +4.59 ps at
+       704.2 ps in the flow's extraction; sign-off's ``slack`` check.
+   * - R3
+     - At a reflection sum of 16 and C2 = 0 the measured edge is exactly
+       125, with 0.17 LSB of residual margin, and a held coefficient stays
+       on the edge whenever the channel lies beyond it.
+     - serious
+     - No change of the bounds: they are the largest of the chosen form
+       in which the model saw no error, which is how the region is
+       defined. The soft edge, its margin and the error rates just beyond
+       it are stated (section 10.2), and the hold figure (section 10.3)
+       shows what a channel beyond the edge leaves. Listed as an open item.
+     - Run f2 (region search) and the model's tests of release 1.1.
+   * - R4
+     - RS already saturates at a sum of 16: R_0 = -16 on a sample of -4
+       gives (2048 + 32) >> 6 = 32, clipped to 31, one LSB, against the
+       section's statement that RS leaves its range only above 16.
+     - minor
+     - Section 10.2 now says where RS saturates at 16 and by how much,
+       and that the runs at 16 included a single tap at -16.
+     - Run f2.
+   * - R5
+     - A commit at the edge of a step leaves the region: C1 committed to
+       125 while C2 steps from 0 to 1 gives 127, and R_0 committed to -16
+       while other taps cross outward gives a sum above 16.
+     - minor
+     - Section 4.4 states the bound on the excess (2 for the dense pair,
+       TAPS - 1 for the taps), that the outward steps that follow are held,
+       and that software clears the adaptation enables around such a
+       commit. Judging the committed values would put the commit's select
+       ahead of the region logic, on paths that the frozen layouts cannot
+       lengthen.
+     - Model tests of a commit and a step at one edge; testbench run
+       ``test=region``.
+   * - R6
+     - A step from C1 = -1 to 0 counted as away from zero: with C2 = 63
+       (sum 127) it was held, although abs(C1) falls.
+     - minor
+     - A positive step moves away from zero only from a value of 0 or
+       more; RTL, model and testbench take the same rule.
+     - Model test ``test_step_from_minus_one_to_zero_is_applied``; the
+       region logic against the rule on 200,000 vectors (run f1).
+   * - R7
+     - Two rows of the interface's table 4.2 read per coefficient: C1 at
+       100 is held with C2 stepping beyond the bound, and C2 moves away
+       from zero while the pair is outside.
+     - minor
+     - Both rows now state the joint rule of section 4.4.
+     - Interface specification, table 4.2.
+   * - R8
+     - Section 10.2 named (126, 0) as beyond the edge although its table
+       gives 126 as error-free without reflections.
+     - minor
+     - The text now names (126, 0) with a reflection sum of 16.
+     - Run f2.
+   * - R9
+     - STATUS.edge reads 1 both on the edge and beyond it, alternates
+       while a coefficient is held on the edge, and holds no state, so an
+       excursion can be missed.
+     - minor
+     - Section 4.4 says what a 1 means, how software tells on the edge from
+       beyond (reading C1, C2 and R_t), and that a sticky bit would need a
+       register, which the frozen layouts cannot take.
+     - Testbench run ``test=region`` (STATUS.edge on and off).
+   * - R10
+     - The region module was not lint-clean (three width warnings and two
+       unused bits).
+     - minor
+     - The compares are sized and the unused bit is gone.
+     - Lint of the patched RTL with every warning on.
