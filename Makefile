@@ -631,6 +631,12 @@ $(REGION)/synth/$(DESIGN).v: $(REGION)/synth/inputs.sha
 
 region_synth: $(REGION)/synth/$(DESIGN).v
 
+# Release 1.1's synthesized netlist against its RTL, with the synthesis
+# stages as hints
+.PHONY: equiv_region_synth
+equiv_region_synth: $(REGION)/synth/$(DESIGN).v
+	$(call PROVE,$(REGION),synth/equiv.yaml) 2>&1 | tee $(abspath $(REGION))/synth/equiv.log
+
 # The region logic alone, with the frozen netlist's polarity at its ports
 REGION_LOGIC := $(REGION)/logic/thp_region_netlist.v
 
@@ -691,13 +697,13 @@ $(REGION)_$(1)/final/changes.rpt: $(REGION)_$(1)/final/$(DESIGN).def scripts/eco
 region_$(1): $(addprefix $(REGION)_$(1)/final/$(DESIGN),.odb .def .v .gds) $(REGION)_$(1)/final/changes.rpt
 	python3 scripts/slvt_share.py $(REGION)_$(1)/final/$(DESIGN).def --limit $(ECO_SLVT_SHARE)
 
-# The revision's netlist against the patched RTL, with the patched
-# synthesis stages as hints. The prover works in the real build folder.
+# The revision's final netlist against release 1.1's synthesized netlist,
+# by the sign-off command's own proof. With the synthesized netlist proved
+# against the RTL (equiv_region_synth), the layout is proved against
+# release 1.1's RTL. A direct proof of the layout netlist against the RTL
+# did not end within 20 minutes (run f1).
 equiv_region_$(1): $(REGION)_$(1)/final/$(DESIGN).v $(REGION)/synth/$(DESIGN).v
-	@mkdir -p $(REGION)/equiv_$(1)
-	$(call PREPARE_PROOF,$$<,$(REGION)/equiv_$(1),$(SCAN_OUTPUTS),$(SCAN_HELD),$(REGION)/synth/stages,$(REGION_DESIGN)) \
-	    2>&1 | tee $(REGION)/equiv_$(1)/prepare.log
-	$(call PROVE,$(REGION),equiv_$(1)/equiv.yaml) 2>&1 | tee $(abspath $(REGION))/equiv_$(1)/equiv.log
+	$(SIGNOFF_ENV) signoff run $(SIGNOFF_R11_$(1)) --only equiv -j $(SIGNOFF_JOBS) --out build/signoff_r11_$(1)_equiv
 
 # Shift through every chain of the revision's final netlist
 $(REGION)_$(1)/final/scan_chains.tsv: $(REGION)_$(1)/final/$(DESIGN).odb flow/scan_trace.tcl
@@ -716,16 +722,18 @@ views_r11_$(1): $(call view_files,r11_$(1)) scripts/check_views.tcl
 	    | tee $(VIEW_WORK_r11_$(1))/check_$(mode).log || status=1;) \
 	exit $$$$status
 
-# The whole sign-off of the revision's configuration, then the proof, the
-# limits that sign-off does not judge, the four-state reset check on
-# release 1.1's RTL and the scan shift, each run even after one fails
+# The whole sign-off of the revision's configuration, whose equiv check
+# proves the layout against release 1.1's synthesized netlist, then the
+# proof of that netlist against the RTL, the limits that sign-off does not
+# judge, the four-state reset check on release 1.1's RTL and the scan
+# shift, each run even after one fails
 signoff_r11_$(1): SIGNOFF_SUMMARY = build/signoff_r11_$(1).summary
 signoff_r11_$(1): region_$(1) views_r11_$(1) $(REGION)/synth/$(DESIGN).v
 	@rm -f $$(SIGNOFF_SUMMARY)
 	$$(call signoff_step,sign-off run,$(SIGNOFF_ENV) signoff run $(SIGNOFF_R11_$(1)) -j $(SIGNOFF_JOBS) \
 	    --out build/signoff_r11_$(1) $$(SIGNOFF_FLAGS) 2>&1 | tee build/signoff_r11_$(1).log)
 	@verdict=$$$$(grep -h '^SIGNOFF ' build/signoff_r11_$(1).log | tail -n 1); echo "      $$$${verdict:-no verdict}" >> $$(SIGNOFF_SUMMARY)
-	$$(call signoff_step,proof against release 1.1's RTL,$(MAKE) --no-print-directory equiv_region_$(1))
+	$$(call signoff_step,proof of release 1.1's synthesis against its RTL,$(MAKE) --no-print-directory equiv_region_synth)
 	$$(call signoff_step,SLVT share,python3 scripts/slvt_share.py $(REGION)_$(1)/final/$(DESIGN).def --limit $(ECO_SLVT_SHARE))
 	$$(call signoff_step,instances changed,python3 scripts/eco_changes.py --base $(REGION_FROM_$(1))/$(DESIGN).def \
 	    --eco $(REGION)_$(1)/final/$(DESIGN).def --limit $(ECO_CHANGE_SHARE))
