@@ -388,7 +388,9 @@ views_base: $(call view_files,base) scripts/check_views.tcl
 
 # The abstract and both models of each revision and mode are read back in a
 # fresh session, and the two revisions' models of each release compared.
-# Every check runs, and the target fails if any failed.
+# Each 1.1 revision's models are compared with its 1.0.1 revision's, and
+# its abstract and pin list must equal them. Every check runs, and the
+# target fails if any failed.
 views: $(foreach revision,$(VIEW_REVISIONS),$(call view_files,$(revision))) scripts/check_views.tcl scripts/compare_views.py
 	status=0; \
 	$(foreach revision,$(VIEW_REVISIONS),$(foreach mode,$(VIEW_MODES),\
@@ -398,6 +400,11 @@ views: $(foreach revision,$(VIEW_REVISIONS),$(call view_files,$(revision))) scri
 	    --modes $(VIEW_MODES) 2>&1 | tee $(VIEW_WORK_eco)/compare.log || status=1; \
 	python3 scripts/compare_views.py --base $(VIEW_WORK_r11_base) --eco $(VIEW_WORK_r11_eco) \
 	    --modes $(VIEW_MODES) 2>&1 | tee $(VIEW_WORK_r11_eco)/compare.log || status=1; \
+	$(foreach revision,base eco,\
+	    python3 scripts/compare_views.py --base $(VIEW_WORK_$(revision)) --eco $(VIEW_WORK_r11_$(revision)) \
+	    --modes $(VIEW_MODES) 2>&1 | tee $(VIEW_WORK_r11_$(revision))/compare_101.log || status=1; \
+	    $(foreach file,.lef _pins.txt,cmp $(VIEW_OUT_$(revision))/$(DESIGN)$(file) $(VIEW_OUT_r11_$(revision))/$(DESIGN)$(file) \
+	    && echo "views: $(DESIGN)$(file) of r11_$(revision) equals release 1.0.1's" || status=1;)) \
 	exit $$status
 
 # The views of release 1.0.1's two revisions alone, as that release was

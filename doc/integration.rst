@@ -562,3 +562,38 @@ The ECO revision's static drop is higher because sign-off draws the
 workload's power at the shorter period. A chip that runs at 1.48 GHz
 must meet the ECO budgets of section 3.1 and the ECO revision's share of
 the drop.
+
+10 Release 1.1
+==============
+
+Release 1.1 holds adaptation inside the supported coefficient region
+(design specification, section 4.4). It is made as a functional ECO on the
+routed databases of both release 1.0.1 revisions, so each revision has a
+1.1 layout beside its 1.0.1 one. ``make views`` writes the 1.1 views to
+``build/region_base/views/`` and ``build/region_eco/views/``, with the
+files of section 1 and REV ``r11_base`` or ``r11_eco``. The table gives
+what changes against release 1.0.1 in both revisions.
+
+===============================  ================================================
+Item                             Release 1.1 against release 1.0.1
+===============================  ================================================
+Ports, pins, outline, abstract   unchanged
+Clock tree and its sinks         unchanged (sign-off's ``frozen`` check)
+Registers and clock gates        none added or removed
+ID                               0x5448_0101 against 0x5448_0001
+STATUS                           bit 4, edge, read only (interface
+                                 specification, section 3)
+Adaptation                       steps that would leave the region are held
+Register writes and commits      unchanged, values outside the region are
+                                 used as written
+Layout                           491 cells added, 25 (base) and 105 (ECO
+                                 revision) swapped to another Vt, none moved
+                                 (run f1)
+===============================  ================================================
+
+Software that reads ID can tell the releases apart. A link whose channel
+lies beyond the region ends with STATUS.edge reading 1 some of the time
+and the coefficients on the edge, and a commit of coefficients near the
+edge is made with the adaptation enables in CONTROL cleared. The timing
+models keep the port figures of section 3, because the change lies between
+internal registers.
