@@ -56,7 +56,7 @@
     "seconds": 10,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=impulse +seed=2",
+      "+test=impulse +seed=2 +then=vectors",
       "+test=delays +seed=3",
       "+test=commits +seed=4",
       "+test=phase +seed=5",
@@ -66,7 +66,7 @@
       "+test=reg_resets +seed=9",
       "+test=reg_resets +seed=10 +phase=11",
       "+test=gaps +seed=11",
-      "+test=vectors"
+      "+test=region +seed=12"
     ]
   },
   "spec": "doc/plan.rst",
