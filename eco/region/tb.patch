@@ -302,7 +302,7 @@
    endtask
  
    // ==========================================================================
-@@ -2175,6 +2218,238 @@
+@@ -2175,6 +2218,254 @@
    endtask
  
    // ==========================================================================
@@ -437,17 +437,12 @@
 +    expect_register(ADDR_DELAY + 2, 449, "region", "D_2 after the masked block");
 +    check_edge("R_0 held beside a masked tap");
 +
-+    // R_0 saturates at 4095 and is judged as 16, so R_1 stops at 0 below
-+    // the edge and STATUS.edge reads 0 with both steps held.
-+    write_register(ADDR_CONTROL, 32'h0000_0300);
-+    commit_fields(0, 0, '{15, -1}, spread);
-+    push(0, 1'b1, 140);
-+    expect_taps('{15, 0, 0, 0}, "with R_0 saturated");
-+    expect_register(ADDR_STATUS, 32'h4, "region", "STATUS with R_0 saturated and R_1 held");
-+    check(model.refl_acc[0] == 4095 && model.refl_acc[1] == 252, "bench",
-+          $sformatf("accumulators %0d and %0d with R_0 saturated", model.refl_acc[0], model.refl_acc[1]));
++    // Each tap in turn saturates at 4095 and is judged as 16, so the next
++    // one stops at 0 below the edge and STATUS.edge reads 0 with both held.
++    for (int t = 0; t < taps; t++) saturate_tap(t);
 +
 +    // A step and a commit at one edge
++    write_register(ADDR_CONTROL, 32'h0000_0300);
 +    commit_fields(0, 0, '{8, 8}, spread);
 +    push(0, 1'b1, 100);
 +    expect_taps('{8, 8, 0, 0}, "held on the edge");
@@ -501,6 +496,27 @@
 +    drain();
 +  endtask
 +
++  task automatic saturate_tap(int tap);
++    int next;
++    int refl   [];
++    int delays [];
++    next   = (tap + 1) % taps;
++    refl   = new[taps];
++    delays = new[taps];
++    foreach (refl[t]) begin
++      refl[t]   = t == tap ? 15 : t == next ? -1 : 0;
++      delays[t] = (t == tap || t == next) ? 448 : 700 + 100 * t;
++    end
++    write_register(ADDR_CONTROL, (1 << (8 + tap)) | (1 << (8 + next)));
++    commit_fields(0, 0, refl, delays);
++    push(tap, 1'b1, 140);
++    expect_register(ADDR_REFL + tap, 15, "region", $sformatf("R_%0d saturated", tap));
++    expect_register(ADDR_REFL + next, 0, "region", $sformatf("R_%0d beside R_%0d saturated", next, tap));
++    expect_register(ADDR_STATUS, 32'h4, "region", $sformatf("STATUS with R_%0d saturated and R_%0d held", tap, next));
++    check(model.refl_acc[tap] == 4095 && model.refl_acc[next] == 252, "bench",
++          $sformatf("accumulators %0d and %0d with R_%0d saturated", model.refl_acc[tap], model.refl_acc[next], tap));
++  endtask
++
 +  // D_2 changes at block n while the words of tap 0 go on through it
 +  task automatic masked_commit();
 +    int n;
@@ -541,7 +557,7 @@
    // Test: vectors of the reference model
    // ==========================================================================
  
-@@ -2182,6 +2457,7 @@
+@@ -2182,6 +2473,7 @@
      int refl   [] = '{6, -3, 2, 0, 0, 0, 0, 0};
      int delays [] = '{448, 479, 1000, 449, 1984, 600, 700, 800};
      int missing;
@@ -549,7 +565,7 @@
  
      for (int b = 0; b < VECTOR_BLOCKS; b++) vectors[b] = '1;
      $readmemh("tests/cases/vectors.hex", vectors);
-@@ -2195,20 +2471,53 @@
+@@ -2195,20 +2487,53 @@
      commit_at(0);
      write_register(ADDR_CONTROL, 0);
      write_register(ADDR_ERR_DELAY, 0);
@@ -604,7 +620,7 @@
      void'($value$plusargs("seed=%d", seed));
      void'($value$plusargs("send_edge=%d", send_edge));
      void'($value$plusargs("late_release=%d", late_percent));
-@@ -2229,19 +2538,13 @@
+@@ -2229,19 +2554,13 @@
      join_none
  
      start_up();
