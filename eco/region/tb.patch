@@ -1,3 +1,4 @@
+diff -ruN a/tb/thp_reference.sv b/tb/thp_reference.sv
 --- a/tb/thp_reference.sv
 +++ b/tb/thp_reference.sv
 @@ -16,7 +16,7 @@
@@ -20,7 +21,7 @@
    // Register addresses
    localparam int ADDR_ID          = 'h0000;
    localparam int ADDR_CONTROL     = 'h0001;
-@@ -64,6 +68,15 @@
+@@ -64,6 +68,16 @@
      return value >= 0 ? 1 : -1;
    endfunction
  
@@ -28,15 +29,16 @@
 +    return value < 0 ? -value : value;
 +  endfunction
 +
-+  // A positive step that lands on zero counts as outward.
-+  function automatic bit outward(int step, int next);
-+    return (step > 0 && next >= 0) || (step < 0 && next < 0);
++  // A positive step moves away from zero from a value of zero or more, a
++  // negative one when the value after it is negative, so -1 to 0 moves in.
++  function automatic bit outward(int step, int current, int stepped);
++    return (step > 0 && current >= 0) || (step < 0 && stepped < 0);
 +  endfunction
 +
    class thp_reference;
  
      // ========================================================================
-@@ -207,6 +220,21 @@
+@@ -207,6 +221,21 @@
        return refl_acc[t] >>> FRACTION;
      endfunction
  
@@ -58,7 +60,7 @@
      // ========================================================================
      // Registers
      // ========================================================================
-@@ -276,7 +304,7 @@
+@@ -276,7 +305,7 @@
          ADDR_ID:          return ID_VALUE;
          ADDR_CONTROL:     return control;
          ADDR_ERR_DELAY:   return err_delay;
@@ -67,7 +69,7 @@
                                   (int'(armed) << 1) | int'(late);
          ADDR_BLOCK_COUNT: return count & COUNT_MASK;
          ADDR_COMMIT:      return (int'(armed) << 16) | commit_block;
-@@ -430,11 +458,19 @@
+@@ -430,11 +459,19 @@
      // Adaptation
      // ========================================================================
  
@@ -88,7 +90,7 @@
        lanes = '{4, 12, 20, 28};
        r  = b % RECORDS;
        g1 = 0;
-@@ -448,12 +484,34 @@
+@@ -448,12 +485,34 @@
          for (int t = 0; t < taps; t++)
            if (block_use[r][t]) gr[t] += e * sign_of(x_at(n - block_delay[r][t]));
        end
@@ -118,15 +120,16 @@
 +
 +      // held steps leave the accumulator as it was
 +      if (dense) begin
-+        if (!(dense_over && outward(g1, c1_next))) c1_acc = saturate(c1_acc + g1, DENSE_BITS);
-+        if (!(dense_over && outward(g2, c2_next))) c2_acc = saturate(c2_acc + g2, DENSE_BITS);
++        if (!(dense_over && outward(g1, c1_value(), c1_next))) c1_acc = saturate(c1_acc + g1, DENSE_BITS);
++        if (!(dense_over && outward(g2, c2_value(), c2_next))) c2_acc = saturate(c2_acc + g2, DENSE_BITS);
        end
        for (int t = 0; t < taps; t++)
 -        if (((enables >> (8 + t)) & 1) != 0 && block_use[r][t])
-+        if (stepping[t] && !(refl_over && outward(gr[t], refl_next[t])))
++        if (stepping[t] && !(refl_over && outward(gr[t], refl_value(t), refl_next[t])))
            refl_acc[t] = saturate(refl_acc[t] + gr[t], REFL_BITS);
      endfunction
  
+diff -ruN a/tb/thp_tributary_tb.sv b/tb/thp_tributary_tb.sv
 --- a/tb/thp_tributary_tb.sv
 +++ b/tb/thp_tributary_tb.sv
 @@ -83,6 +83,7 @@
@@ -302,7 +305,7 @@
    endtask
  
    // ==========================================================================
-@@ -2175,6 +2218,254 @@
+@@ -2175,6 +2218,258 @@
    endtask
  
    // ==========================================================================
@@ -410,20 +413,24 @@
 +    check_edge("C2 at -61");
 +
 +    // Three taps at 448 step together and R_3 sits still at 5, for a sum
-+    // of 16. At the 64th word R_2 would reach 0 from below, which counts
-+    // as outward, so all three are held together.
++    // of 16. At the 64th word R_0 and R_1 would reach 6, which takes the
++    // sum to 17, so both are held, and R_2 reaches 0 from below, which
++    // moves toward zero and is applied. From 0 its next steps move away
++    // from zero and are held as well. On the way down R_2 leaves 0 for -1
++    // while the sum after the word stays at 16, so that step is applied.
 +    write_register(ADDR_CONTROL, 32'h0000_0700);
 +    commit_fields(0, 0, '{5, 5, -1, 5}, '{448, 448, 448, 1000});
 +    expect_register(ADDR_STATUS, 32'h14, "region", "STATUS with the taps on the edge");
 +    push(0, 1'b1, 120);
-+    expect_taps('{5, 5, -1, 5}, "held on the edge");
-+    check(model.refl_acc[0] == 1532 && model.refl_acc[1] == 1532 && model.refl_acc[2] == -4, "bench",
++    expect_taps('{5, 5, 0, 5}, "held on the edge");
++    check(model.refl_acc[0] == 1532 && model.refl_acc[1] == 1532 && model.refl_acc[2] == 0, "bench",
 +          $sformatf("accumulators %0d, %0d and %0d when held", model.refl_acc[0], model.refl_acc[1], model.refl_acc[2]));
++    expect_register(ADDR_STATUS, 32'h4, "region", "STATUS with R_2 at 0");
 +    push(0, 1'b0, 63);
 +    expect_taps('{5, 5, -1, 5}, "after 63 steps down");
 +    expect_register(ADDR_STATUS, 32'h14, "region", "STATUS after 63 tap steps down");
 +    push(0, 1'b0, 1);
-+    expect_taps('{4, 4, -2, 5}, "after 64 steps down");
++    expect_taps('{4, 4, -1, 5}, "after 64 steps down");
 +    expect_register(ADDR_STATUS, 32'h4, "region", "STATUS with the taps back inside");
 +
 +    // R_0 and R_2 held at 6 and 5 beside R_3 = 5. The delay change masks
@@ -557,7 +564,7 @@
    // Test: vectors of the reference model
    // ==========================================================================
  
-@@ -2182,6 +2473,7 @@
+@@ -2182,6 +2477,7 @@
      int refl   [] = '{6, -3, 2, 0, 0, 0, 0, 0};
      int delays [] = '{448, 479, 1000, 449, 1984, 600, 700, 800};
      int missing;
@@ -565,7 +572,7 @@
  
      for (int b = 0; b < VECTOR_BLOCKS; b++) vectors[b] = '1;
      $readmemh("tests/cases/vectors.hex", vectors);
-@@ -2195,20 +2487,53 @@
+@@ -2195,20 +2491,53 @@
      commit_at(0);
      write_register(ADDR_CONTROL, 0);
      write_register(ADDR_ERR_DELAY, 0);
@@ -620,7 +627,7 @@
      void'($value$plusargs("seed=%d", seed));
      void'($value$plusargs("send_edge=%d", send_edge));
      void'($value$plusargs("late_release=%d", late_percent));
-@@ -2229,19 +2554,13 @@
+@@ -2229,19 +2558,13 @@
      join_none
  
      start_up();
