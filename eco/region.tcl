@@ -97,6 +97,8 @@ while {[llength $pending]} {
 }
 puts "clock network: [dict size $seen] nets and [dict size $clock_cells] cells recorded"
 
+global_route -start_incremental
+
 # ==============================================================================
 # Registers of the frozen netlist
 # ==============================================================================
@@ -174,6 +176,21 @@ bind_input set_c1_n       u_coef.set_c1 QN
 bind_input set_c2_n       u_coef.set_c2 QN
 bind_input write_n        u_regs.xfer_write QN
 bind_input reset          u_core_reset.second QN
+
+# The synchronized reset drives a tree of buffers to the whole core, and a
+# clock gate's enable behind it had 2 ps of slack left once the logic's
+# loads sat on the synchronizer's own output. The logic therefore takes the
+# reset through a buffer of its own beside the synchronizer, which adds a
+# single input to that net.
+set reset_buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] eco_region_reset_buffer]
+set reset_net    [odb::dbNet_create $block eco_region_net_reset]
+set reset_root   [dict get $inputs reset]
+[$reset_buffer findITerm A] connect $reset_root
+[$reset_buffer findITerm Y] connect $reset_net
+dict set inputs reset $reset_net
+set synchronizer [[dict get $registers u_core_reset.second] getLocation]
+$reset_buffer setLocation {*}$synchronizer
+$reset_buffer setPlacementStatus PLACED
 bind_data  status_data status_data_new "u_coef.acc_rdata\[4\]"
 bind_data  id_data     id_data_new     "u_coef.acc_rdata\[8\]"
 puts "ports bound: [dict size $inputs] inputs, [dict size $outputs] outputs"
@@ -181,8 +198,6 @@ puts "ports bound: [dict size $inputs] inputs, [dict size $outputs] outputs"
 # ==============================================================================
 # Region logic
 # ==============================================================================
-
-global_route -start_incremental
 
 # The synthesized netlist of the region logic holds one cell a statement,
 # every pin by name, and no assignment.
@@ -333,6 +348,10 @@ foreach inst $added {
     $inst setPlacementStatus PLACED
 }
 
+# The reset's buffer stays beside the synchronizer
+lappend added $reset_buffer
+dict set new_names [$reset_buffer getName] 1
+
 set locked {}
 foreach inst [$block getInsts] {
     set status [$inst getPlacementStatus]
@@ -361,6 +380,10 @@ dict for {port iterm} $outputs {
         odb::dbWire_destroy [$old getWire]
         incr rerouted
     }
+}
+if {[$reset_root getWire] ne "NULL"} {
+    odb::dbWire_destroy [$reset_root getWire]
+    incr rerouted
 }
 puts "wires taken away: $rerouted nets"
 
