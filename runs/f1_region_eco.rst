@@ -27,7 +27,7 @@ QN outputs and the accumulators' existing D nets, and is synthesized on
 its own (``make region_logic``, constraints ``constraints/region.sdc``).
 
 All runs used four threads. The trials below were run from the working
-tree before commit 2f9abf4 and on it, and the final one at commit 7013fa1.
+tree before commit 2f9abf4 and on it, and the final one at commit 44405fe.
 
 2 Trials
 ========
@@ -57,7 +57,23 @@ then missed by 76 ps before the round and met after it.
 
 The review of the change (design review, section 5) then changed the rule
 for a step from -1 to 0, moved the hold into the RTL's accumulator, and
-removed a lint warning. The final logic has 491 cells.
+removed a lint warning. The logic then had 491 cells (trial g).
+
+A sign-off run of the timing and layout checks on trial g's ECO revision
+(all but the function checks, at commit 1afba9b) passed every check but one
+item:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.002172 ns (at least 0), u_core_reset.second$_DFF_P_/QN to
+   u_base.u_gate_symbol.u_icg/ENA; 1 of 37255 endpoints miss, by 0.002172 ns in all
+
+The logic had taken the reset from the synchronizer's own output, whose
+net then carried 12.5 fF and fed the reset tree of the whole core, and a
+clock gate's enable behind that tree lost its 2 ps. The logic now takes
+the reset through a buffer of its own placed beside the synchronizer
+(trial h), which adds one input to that net, and both revisions were built
+again. This is the final layout.
 
 The table gives each trial's setup slack in the flow's extraction after the
 edit, and after the timing round where one was run.
@@ -72,7 +88,9 @@ c      held at the D pin, bound on each         333    +2.9              -25.0
 d      diamond, bound on each tap               393    -112.6, +15.2     -138.5, stopped
 e      diamond and reflection sum               546    n/a               -126.4
 f      as e, judged before the steps, 400 ps    606    -51.2, +4.6       -76.0, +1.6
-g      as f with the review's fixes (final)     491    -5.3, +3.8        -33.5, +2.2
+g      as f with the review's fixes             491    -5.3, +3.8        -33.5, +2.2
+h      as g, reset through its own buffer       492    -3.9, +10.9       -34.6, +2.2
+       (final)
 =====  =======================================  =====  ================  =================
 
 The round of trial d on the ECO revision stopped at once:
@@ -96,25 +114,25 @@ The table gives the final edit and round on each revision.
 Figure                              Base             ECO revision
 ==================================  ===============  ===============
 Setup before the edit (flow)        +25.8 ps         +2.2 ps
-Setup after the edit (flow)         -5.3 ps          -33.5 ps
-Setup after the round (flow)        +3.8 ps          +2.2 ps
+Setup after the edit (flow)         -3.9 ps          -34.6 ps
+Setup after the round (flow)        +10.9 ps         +2.2 ps
 Hold after the round (flow, FF)     +9.9 ps          +9.8 ps
-Cells added                         491              491
-Vt swapped by the round             25               105
+Cells added                         492              492
+Vt swapped by the round             28               99
 Cells moved                         0                0
-Changed over release 1.0.1          516 (0.33%)      596 (0.38%)
+Changed over release 1.0.1          520 (0.33%)      591 (0.38%)
 SLVT share                          30.4%            30.5%
 Router violations                   0                0
-Edit and round                      3.8 + 3.8 min    3.9 + 3.9 min
 ==================================  ===============  ===============
 
 The counts of changes are ``scripts/eco_changes.py`` against each
 revision's release 1.0.1 DEF, and the SLVT share ``scripts/slvt_share.py``.
-The region logic is the same netlist on both revisions: 151 inverters, 82
+The region logic is the same netlist on both revisions, with the reset's
+BUFx2 beside it: 151 inverters, 82
 AO22 (the selects at the D pins and the read data), 27 AO21, 26 AO32, 16
 each of OR2 and AND3, 15 each of XOR2 and NOR2, 14 AO221, 13 each of full
-adders and AND4, 12 OA21, and 61 cells of 23 other kinds. After the round,
-297 of them are SLVT on the base and 299 on the ECO revision.
+adders and AND4, 12 OA21, and 61 cells of 23 other kinds, as synthesized
+with 297 of them SLVT; the rounds take a few more to SLVT.
 
 The figures ``doc/figures/region_base_changes.png`` and
 ``doc/figures/region_eco_changes.png`` (``make eco_picture``) draw the
