@@ -37,6 +37,8 @@ e1   ECO rounds     4        (+2.1)           (0)            +9.8       0       
 v1   release        4        +31.1 (+6.0)     0 (0)          +9.8       0         pass  26,255
 e2   sign-off       4        (+5.9)           (0)            +9.5       0         pass  26,255
 v2   release        4        +31.1 (+5.9)     0 (0)          +9.8       0         pass  26,255
+f1   ECO, 1.1       4        +10.9 (+2.2)     0 (0)          +9.8       0         0     26,255
+f2   model          n/a      n/a              n/a            n/a        n/a       n/a   n/a
 ===  =============  =======  ===============  =============  =========  ========  ====  ===============
 
 Synthesis slack (s1) is the tool's own figure with ideal clocks and no
@@ -74,6 +76,13 @@ ECO revision's at 675.6 ps. Run e2 is the ECO revision at 675.6 ps, the 1.48 GHz
 built by one round on the base rebuilt bit for bit from an empty build
 folder. It gives the sign-off command's figures of the ECO revision, with
 its hold and area.
+
+Run f1 is release 1.1's functional ECO on both revisions, with the
+flow's figures of the base at 704.2 ps and, in parentheses, of the ECO
+revision at 675.6 ps after the edit and one timing round, where hold is
+the ECO revision's; the 492 added cells are not in the area, which is
+release 1.0.1's. Run f2 is the model's search of the supported region and
+the figure of the hold.
 
 ``runs/signoff.csv`` holds the main figures of run r7 for the base and of
 run e2 for the ECO revision (runs r5 and e1 before them), as the sign-off command
