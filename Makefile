@@ -697,7 +697,7 @@ $(addprefix $(REGION)_$(1)/final/$(DESIGN),.odb .def .v .gds): $(REGION)_$(1)/fi
 	@mkdir -p $$(@D)
 	ln -f $$< $$@
 
-$(REGION)_$(1)/final/changes.rpt: $(REGION)_$(1)/final/$(DESIGN).def scripts/eco_changes.py
+$(REGION)_$(1)/final/changes.rpt: $(REGION)_$(1)/final/$(DESIGN).def $(REGION_FROM_$(1))/$(DESIGN).def scripts/eco_changes.py
 	python3 scripts/eco_changes.py --base $(REGION_FROM_$(1))/$(DESIGN).def --eco $$< --limit $(ECO_CHANGE_SHARE) --report $$@.new
 	mv -f $$@.new $$@
 
