@@ -208,9 +208,10 @@ gate: $(FLOW)/eco/$(DESIGN).odb
 # start in four states; the simulator's exit status is read as well as the
 # closing line.
 XCHECK_RTL ?= $(RTL)
+XCHECK_ID  ?= 54480001
 xcheck: $(CELL_MODELS)/files.f
 	@mkdir -p $(FLOW)
-	$(call SIMULATE,reset_xcheck_tb,$(call SIMULATE_LIST,$<) $(MACRO_MODELS) $(XCHECK_RTL) tests/reset_xcheck_tb.sv,) 2>&1 | tee $(FLOW)/xcheck.log
+	$(call SIMULATE,reset_xcheck_tb,$(call SIMULATE_LIST,$<) $(MACRO_MODELS) $(XCHECK_RTL) tests/reset_xcheck_tb.sv,+id=$(XCHECK_ID)) 2>&1 | tee $(FLOW)/xcheck.log
 	grep -q '^XCHECK PASS' $(FLOW)/xcheck.log
 
 # The clock gate rules of the design specification (section 6.3) at every
@@ -744,7 +745,7 @@ signoff_r11_$(1): region_$(1) views_r11_$(1) $(REGION)/synth/$(DESIGN).v
 	$$(call signoff_step,SLVT share,python3 scripts/slvt_share.py $(REGION)_$(1)/final/$(DESIGN).def --limit $(ECO_SLVT_SHARE))
 	$$(call signoff_step,instances changed,python3 scripts/eco_changes.py --base $(REGION_FROM_$(1))/$(DESIGN).def \
 	    --eco $(REGION)_$(1)/final/$(DESIGN).def --limit $(ECO_CHANGE_SHARE))
-	$$(call signoff_step,four-state reset check on release 1.1's RTL,$(MAKE) --no-print-directory xcheck XCHECK_RTL="$$(REGION_RTL)")
+	$$(call signoff_step,four-state reset check on release 1.1's RTL,$(MAKE) --no-print-directory xcheck XCHECK_RTL="$$(REGION_RTL)" XCHECK_ID=54480101)
 	$$(call signoff_step,scan shift on the final netlist,$(MAKE) --no-print-directory scan_sim_region_$(1))
 	@echo; cat $$(SIGNOFF_SUMMARY)
 	@! grep -q '^FAIL' $$(SIGNOFF_SUMMARY)

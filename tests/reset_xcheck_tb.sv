@@ -34,7 +34,8 @@ module reset_xcheck_tb;
   localparam logic [15:0] ADDR_D0           = 16'h0030;
   localparam logic [15:0] ADDR_UNMAPPED     = 16'h0006;
 
-  localparam logic [31:0] ID_VALUE          = 32'h5448_0001;
+  // Release 1.0.1's ID unless +id=HEX names another release's
+  logic      [31:0] id_value                = 32'h5448_0001;
   localparam logic [31:0] DELAY_RESET       = 32'd448;
   localparam logic [31:0] ADAPT_ALL         = 32'h0000_0101;
 
@@ -393,7 +394,7 @@ module reset_xcheck_tb;
     reads_checked++;
     case (address)
       ADDR_ID:
-        expected = ID_VALUE;
+        expected = id_value;
       ADDR_STATUS: begin
         expected = '0;
         if (blocks_before > 65)
@@ -615,6 +616,7 @@ module reset_xcheck_tb;
   // ==========================================================================
 
   initial begin
+    void'($value$plusargs("id=%h", id_value));
     fork
       begin
         wait (core_rst_n);
