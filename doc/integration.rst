@@ -586,7 +586,7 @@ STATUS                           bit 4, edge, read only (interface
 Adaptation                       steps that would leave the region are held
 Register writes and commits      unchanged, values outside the region are
                                  used as written
-Layout                           491 cells added, 25 (base) and 105 (ECO
+Layout                           492 cells added, 28 (base) and 99 (ECO
                                  revision) swapped to another Vt, none moved
                                  (run f1)
 ===============================  ================================================
