@@ -31,3 +31,37 @@ thp_tributary-eco,symbol_rate_gbd,47.3653
 thp_tributary-eco,synth_cells,123922
 thp_tributary-eco,timed_endpoints,75218
 thp_tributary-eco,wire_length_um,1.32099e+06
+thp_tributary-eco-r11,bench_symbols_per_cycle,32
+thp_tributary-eco-r11,cell_area_um2,22559
+thp_tributary-eco-r11,core_area_um2,45853.5
+thp_tributary-eco-r11,die_area_um2,47775.7
+thp_tributary-eco-r11,eco_cells_changed,591
+thp_tributary-eco-r11,eco_symbol_rate_gbd,47.3653
+thp_tributary-eco-r11,excepted_endpoints,1134
+thp_tributary-eco-r11,exceptions,16
+thp_tributary-eco-r11,hold_slack_ns,0.009509
+thp_tributary-eco-r11,max_delays_ns,26.689
+thp_tributary-eco-r11,period_ns,0.6756
+thp_tributary-eco-r11,power_mw,248.006
+thp_tributary-eco-r11,setup_slack_ns,0.005935
+thp_tributary-eco-r11,symbol_rate_gbd,47.3653
+thp_tributary-eco-r11,synth_cells,124256
+thp_tributary-eco-r11,timed_endpoints,75218
+thp_tributary-eco-r11,wire_length_um,1.32406e+06
+thp_tributary-r11,base_symbol_rate_gbd,45.4416
+thp_tributary-r11,bench_symbols_per_cycle,32
+thp_tributary-r11,cell_area_um2,22559
+thp_tributary-r11,core_area_um2,45853.5
+thp_tributary-r11,die_area_um2,47775.7
+thp_tributary-r11,eco_cells_changed,520
+thp_tributary-r11,excepted_endpoints,1134
+thp_tributary-r11,exceptions,16
+thp_tributary-r11,hold_slack_ns,0.009809
+thp_tributary-r11,max_delays_ns,26.7605
+thp_tributary-r11,period_ns,0.7042
+thp_tributary-r11,power_mw,239.367
+thp_tributary-r11,setup_slack_ns,0.018216
+thp_tributary-r11,symbol_rate_gbd,45.4416
+thp_tributary-r11,synth_cells,124256
+thp_tributary-r11,timed_endpoints,75218
+thp_tributary-r11,wire_length_um,1.32407e+06
