@@ -591,6 +591,23 @@ Layout                           492 cells added, 28 (base) and 99 (ECO
                                  (run f1)
 ===============================  ================================================
 
+The added logic and the longer workload of release 1.1's testbench raise
+the power and the block's share of the static drop (section 5.2). The
+table gives sign-off's figures of run f4 at TT, and what each leaves for
+the top on each rail.
+
+==========  =========  ===============  ===============  ===============
+Revision    Power      VDD drop         VSS drop         Left for top
+==========  =========  ===============  ===============  ===============
+Base 1.1    239.4 mW   1.92% (13.4 mV)  2.09% (14.7 mV)  1.08% and 0.91%
+ECO 1.1     248.0 mW   1.99% (13.9 mV)  2.17% (15.2 mV)  1.01% and 0.83%
+==========  =========  ===============  ===============  ===============
+
+The worst points are those of release 1.0.1. The setup margin of the base
+at 704.2 ps falls from 31.1 ps to 18.2 ps, on a path of the region logic,
+and the ECO revision's stays at 5.9 ps on release 1.0.1's worst path.
+Hold and every port figure are unchanged.
+
 Software that reads ID can tell the releases apart. A link whose channel
 lies beyond the region ends with STATUS.edge reading 1 some of the time
 and the coefficients on the edge, and a commit of coefficients near the
