@@ -591,8 +591,10 @@ Layout                           492 cells added, 28 (base) and 99 (ECO
                                  (run f1)
 ===============================  ================================================
 
-The added logic and the longer workload of release 1.1's testbench raise
-the power and the block's share of the static drop (section 5.2). The
+The power and the block's share of the static drop (section 5.2) are
+higher in release 1.1. The added logic itself draws about 0.03 mW, and the
+rest of the rise comes with the longer workload of release 1.1's testbench
+and the added loads, which were not measured apart. The
 table gives sign-off's figures of run f4 at TT, and what each leaves for
 the top on each rail.
 

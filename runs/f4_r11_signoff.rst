@@ -160,8 +160,13 @@ less than release 1.0.1's worst path, and one of them is now the worst. The regi
 revision). The workload of release 1.1's testbench is not release
 1.0.1's: after the adaptive part it runs 200 more blocks with adaptation
 off and reads the coefficients and STATUS, so the power figures compare
-two workloads as well as two layouts, and how much of the difference each
-gives was not measured. The drop rises with the power and stays
+two workloads as well as two layouts. Summed over the 492 added instances
+in sign-off's power table of each instance (``power/instances.tsv`` of
+each run), the region logic draws 0.028 mW on the base and 0.029 mW on the
+ECO revision, since the accumulators that it reads change only at
+adaptation steps. The rest of the rise of about 12 mW comes from the
+longer workload and from the added loads on existing nets, which were not
+measured apart. The drop rises with the power and stays
 under the limit of 3% on both rails.
 
 6 Not checked here
