@@ -40,6 +40,7 @@ v2   release        4        +31.1 (+5.9)     0 (0)          +9.8       0       
 f1   ECO, 1.1       4        +10.9 (+2.2)     0 (0)          +9.8       0         0     26,255
 f2   model          n/a      n/a              n/a            n/a        n/a       n/a   n/a
 f4   sign-off, 1.1  4        +18.2 (+5.9)     0 (0)          +9.8       0         pass  26,304
+v3   release, 1.1   4        +18.2 (+5.9)     0 (0)          +9.8       0         pass  26,304
 ===  =============  =======  ===============  =============  =========  ========  ====  ===============
 
 Synthesis slack (s1) is the tool's own figure with ideal clocks and no
@@ -89,7 +90,9 @@ Run f4 is the whole sign-off of both release 1.1 revisions, built from an
 empty build folder, with the figures written to ``runs/signoff.csv``. It
 gives the sign-off command's figures of the base's 1.1 layout at 704.2 ps
 and, in parentheses, of the ECO revision's at 675.6 ps, with the base's
-hold and the area of its cells and macros.
+hold and the area of its cells and macros. Run v3 is the release 1.1 build of
+commit 94622df from an empty build folder, in one command, with the same
+figures, held to those of run f4.
 
 ``runs/signoff.csv`` holds the main figures of run r7 for the base and of
 run e2 for the ECO revision (runs r5 and e1 before them), and those of run
