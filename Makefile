@@ -305,8 +305,8 @@ FINAL      := $(FLOW)/final/$(DESIGN)
 $(FINAL).gds $(FINAL).v $(FINAL).def: $(FINAL).odb
 $(ECO_FINAL)/$(DESIGN).gds: $(ECO_FINAL)/$(DESIGN).odb
 
-# Views of each revision, release 1.0.1's two and release 1.1's two
-VIEW_REVISIONS := base eco r11_base r11_eco
+# Views of each revision, two for each of releases 1.0.1, 1.1 and 1.1.1
+VIEW_REVISIONS := base eco r11_base r11_eco r111_base r111_eco
 VIEW_MODES     := func shift
 VIEW_CORNERS   := ss ff
 
@@ -327,6 +327,18 @@ VIEW_OUT_r11_base      := build/region_base/views
 VIEW_WORK_r11_base     := build/region_base/views_work
 VIEW_PERIOD_r11_base   := $(BASE_PERIOD)
 VIEW_SETTINGS_r11_base :=
+
+VIEW_FINAL_r111_base    := build/reset_base/final
+VIEW_OUT_r111_base      := build/reset_base/views
+VIEW_WORK_r111_base     := build/reset_base/views_work
+VIEW_PERIOD_r111_base   := $(BASE_PERIOD)
+VIEW_SETTINGS_r111_base :=
+
+VIEW_FINAL_r111_eco     := build/reset_eco/final
+VIEW_OUT_r111_eco       := build/reset_eco/views
+VIEW_WORK_r111_eco      := build/reset_eco/views_work
+VIEW_PERIOD_r111_eco    := $(ECO_PERIOD)
+VIEW_SETTINGS_r111_eco  := CORE_CLK_PERIOD=$(ECO_PERIOD)
 
 VIEW_FINAL_r11_eco     := build/region_eco/final
 VIEW_OUT_r11_eco       := build/region_eco/views
@@ -392,9 +404,9 @@ views_base: $(call view_files,base) scripts/check_views.tcl
 # Each 1.1 revision's models are compared with its 1.0.1 revision's, and
 # its abstract and pin list must equal them. Every check runs, and the
 # target fails if any failed.
-views: $(foreach revision,$(VIEW_REVISIONS),$(call view_files,$(revision))) scripts/check_views.tcl scripts/compare_views.py
+views: $(foreach revision,base eco r11_base r11_eco,$(call view_files,$(revision))) scripts/check_views.tcl scripts/compare_views.py
 	status=0; \
-	$(foreach revision,$(VIEW_REVISIONS),$(foreach mode,$(VIEW_MODES),\
+	$(foreach revision,base eco r11_base r11_eco,$(foreach mode,$(VIEW_MODES),\
 	    $(call view_env,$(revision)) VIEW_MODE=$(mode) $(LAYOUT) scripts/check_views.tcl 2>&1 \
 	    | tee $(VIEW_WORK_$(revision))/check_$(mode).log || status=1;)) \
 	python3 scripts/compare_views.py --base $(VIEW_WORK_base) --eco $(VIEW_WORK_eco) \
@@ -757,13 +769,174 @@ $(foreach revision,$(REGION_REVISIONS),$(eval $(call region_rules,$(revision))))
 .PHONY: scan_sim_region_base scan_sim_region_eco views_r11_base views_r11_eco
 
 # Release 1.1: both revisions, one whole run after the other, then the views
-# of all four layouts. From a clean checkout this builds both frozen
-# revisions of release 1.0.1 on the way. Every part runs even after one
-# fails.
-signoff:
+# of release 1.0.1's and 1.1's four layouts. From a clean checkout this
+# builds both frozen revisions of release 1.0.1 on the way. Every part runs
+# even after one fails.
+signoff_r11:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff_r11_eco || status=1; \
 	$(MAKE) --no-print-directory signoff_r11_base || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	cat build/signoff_r11_eco.summary build/signoff_r11_base.summary; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
+# Release 1.1.1: the register port sees the core reset
+# ------------------------------------------------------------------------------
+
+.PHONY: reset_sources reset_bench reset_synth equiv_reset_synth reset_base reset_eco \
+    equiv_reset_base equiv_reset_eco signoff_r111_base signoff_r111_eco signoff_r11 views_r111
+
+# Release 1.1.1's RTL, model and testbench are release 1.1's with the
+# patches of eco/reset applied on top, in a copy of their own.
+RESET         := build/reset
+RESET_SRC     := $(RESET)/src
+RESET_DESIGN  := eco/reset/design.json
+RESET_PATCHES := $(sort $(wildcard eco/reset/*.patch))
+
+$(RESET_SRC)/inputs.sha: $(REGION_COPIED) $(REGION_PATCHES) $(RESET_PATCHES) FORCE
+	$(call stamp,$(REGION_TREES))
+
+$(RESET_SRC)/applied: $(RESET_SRC)/inputs.sha
+	rm -rf $(RESET_SRC)/rtl $(RESET_SRC)/model $(RESET_SRC)/tb $(RESET_SRC)/tests
+	tar -cf - $(REGION_COPIED) | tar -xf - -C $(RESET_SRC)
+	$(foreach patch,$(REGION_PATCHES) $(RESET_PATCHES),patch -d $(RESET_SRC) -p1 --no-backup-if-mismatch < $(patch) && ) true
+	cp $< $@
+
+reset_sources: $(RESET_SRC)/applied
+
+reset_design = $(shell python3 -c "import json; d = json.load(open('$(RESET_DESIGN)')); print(' '.join($(1)))")
+
+RESET_RTL   = $(call reset_design,d['files'])
+RESET_BENCH = $(call reset_design,d['bench']['files'])
+RESET_RUNS  = $(call reset_design,['|'.join(run.split()) for run in d['bench']['plusargs']])
+
+# Every run of the patched bench on the patched RTL
+reset_bench: $(RESET_SRC)/applied $(CELL_MODELS)/files.f
+	@mkdir -p $(RESET)/bench
+	$(foreach run,$(RESET_RUNS),$(call SIMULATE,$(BENCH_TOP),$(call SIMULATE_LIST,$(CELL_MODELS)/files.f) $(MACRO_MODELS) $(RESET_RTL) $(RESET_BENCH),$(subst |, ,$(run))) 2>&1 | tee $(RESET)/bench/run.log && grep -q '^BENCH PASS' $(RESET)/bench/run.log && ) true
+
+# The patched RTL built with release 1.0.1's operator choices, as release
+# 1.1's was, for sign-off's equivalence check
+$(RESET)/synth/inputs.sha: $(RESET_SRC)/applied $(RESET_DESIGN) $(REGION)/synth101/choices.txt tools/synth.tcl constraints/func.sdc FORCE
+	$(call stamp,$(FLOW_SETTINGS))
+
+$(RESET)/synth/$(DESIGN).v: $(RESET)/synth/inputs.sha
+	DESIGN_JSON=$(RESET_DESIGN) SYNTH_OUT=$(@D) SYNTH_LIKE=$(REGION)/synth101/choices.txt SYNTH_PERIOD=$(REPAIR_PERIOD) \
+	    SYNTH_MACRO_DERATE=$(MACRO_LATE_DERATE) THREADS=$(THREADS) $(SYNTH) 2>&1 | tee $(@D)/synth.log
+
+reset_synth: $(RESET)/synth/$(DESIGN).v
+
+equiv_reset_synth: $(RESET)/synth/$(DESIGN).v
+	$(call PROVE,$(RESET),synth/equiv.yaml) 2>&1 | tee $(abspath $(RESET))/synth/equiv.log
+
+# Each revision of release 1.1 gets the same edit on its final database, at
+# its own period.
+RESET_REVISIONS := base eco
+RESET_FROM_base := $(REGION)_base/final
+RESET_FROM_eco  := $(REGION)_eco/final
+RESET_START_base := $(FLOW)/final
+RESET_START_eco  := $(ECO_FINAL)
+RESET_PERIOD_base := $(BASE_PERIOD)
+RESET_PERIOD_eco  := $(ECO_PERIOD)
+RESET_DISPLACEMENT := 10
+
+# $(call reset_rules,REVISION)
+define reset_rules
+$(RESET)_$(1)/edit/inputs.sha: $(RESET_FROM_$(1))/$(DESIGN).odb eco/reset.tcl scripts/merge_gds.py $(LAYOUT_COMMON) FORCE
+	$$(call stamp,$(RESET_PERIOD_$(1)) $(RESET_DISPLACEMENT) $(MACRO_LATE_DERATE))
+
+$(RESET)_$(1)/edit/$(DESIGN).odb: $(RESET)_$(1)/edit/inputs.sha
+	@rm -f $$@
+	CORE_CLK_PERIOD=$(RESET_PERIOD_$(1)) MACRO_LATE_DERATE=$(MACRO_LATE_DERATE) RESET_INPUT=$(RESET_FROM_$(1))/$(DESIGN).odb \
+	    RESET_OUT=$$(@D) RESET_DISPLACEMENT=$(RESET_DISPLACEMENT) $(LAYOUT) eco/reset.tcl 2>&1 | tee $$(@D)/edit.log
+
+$(RESET)_$(1)/edit/$(DESIGN).def $(RESET)_$(1)/edit/$(DESIGN).v $(RESET)_$(1)/edit/$(DESIGN).gds: $(RESET)_$(1)/edit/$(DESIGN).odb
+
+$(addprefix $(RESET)_$(1)/final/$(DESIGN),.odb .def .v .gds): $(RESET)_$(1)/final/%: $(RESET)_$(1)/edit/%
+	@mkdir -p $$(@D)
+	ln -f $$< $$@
+
+# Changes are counted against release 1.0.1's revision, as the frozen
+# check counts them.
+$(RESET)_$(1)/final/changes.rpt: $(RESET)_$(1)/final/$(DESIGN).def $(RESET_START_$(1))/$(DESIGN).def scripts/eco_changes.py
+	python3 scripts/eco_changes.py --base $(RESET_START_$(1))/$(DESIGN).def --eco $$< --limit $(ECO_CHANGE_SHARE) --report $$@.new
+	mv -f $$@.new $$@
+
+reset_$(1): $(addprefix $(RESET)_$(1)/final/$(DESIGN),.odb .def .v .gds) $(RESET)_$(1)/final/changes.rpt
+	python3 scripts/slvt_share.py $(RESET)_$(1)/final/$(DESIGN).def --limit $(ECO_SLVT_SHARE)
+
+# The revision's final netlist against release 1.1.1's synthesized netlist,
+# by the sign-off command's own proof; equiv_reset_synth proves that
+# netlist against the RTL.
+equiv_reset_$(1): $(RESET)_$(1)/final/$(DESIGN).v $(RESET)/synth/$(DESIGN).v
+	$(SIGNOFF_ENV) signoff run $(SIGNOFF_R111_$(1)) --only equiv -j $(SIGNOFF_JOBS) --out build/signoff_r111_$(1)_equiv
+
+$(RESET)_$(1)/final/scan_chains.tsv: $(RESET)_$(1)/final/$(DESIGN).odb flow/scan_trace.tcl
+	SCAN_DB=$$< SCAN_CHAINS=$$@ $(LAYOUT) flow/scan_trace.tcl 2>&1 | tee $$(@D)/scan_trace.log
+
+scan_sim_reset_$(1): $(RESET)_$(1)/final/scan_chains.tsv $(RESET)_$(1)/final/$(DESIGN).v
+	python3 scripts/scan_shift.py --chains $$< --netlist $(RESET)_$(1)/final/$(DESIGN).v --out $(RESET)_$(1)/scan_sim
+	$(call SIMULATE,scan_shift_tb,$(call SIMULATE_LIST,$(RESET)_$(1)/scan_sim/files.f),) 2>&1 | tee $(RESET)_$(1)/scan_sim/sim.log
+	grep -q 'scan shift: every chain passed' $(RESET)_$(1)/scan_sim/sim.log
+
+views_r111_$(1): $(call view_files,r111_$(1)) scripts/check_views.tcl
+	status=0; \
+	$(foreach mode,$(VIEW_MODES),\
+	    $(call view_env,r111_$(1)) VIEW_MODE=$(mode) $(LAYOUT) scripts/check_views.tcl 2>&1 \
+	    | tee $(VIEW_WORK_r111_$(1))/check_$(mode).log || status=1;) \
+	exit $$$$status
+
+# The whole sign-off of the revision's configuration, then the proof of the
+# synthesized netlist against the RTL, the limits that sign-off does not
+# judge, the four-state reset check on release 1.1.1's RTL, the scan shift
+# and the register files' derates, each run even after one fails
+signoff_r111_$(1): SIGNOFF_SUMMARY = build/signoff_r111_$(1).summary
+signoff_r111_$(1): reset_$(1) views_r111_$(1) $(RESET)/synth/$(DESIGN).v
+	@rm -f $$(SIGNOFF_SUMMARY)
+	$$(call signoff_step,sign-off run,$(SIGNOFF_ENV) signoff run $(SIGNOFF_R111_$(1)) -j $(SIGNOFF_JOBS) \
+	    --out build/signoff_r111_$(1) $$(SIGNOFF_FLAGS) 2>&1 | tee build/signoff_r111_$(1).log)
+	@verdict=$$$$(grep -h '^SIGNOFF ' build/signoff_r111_$(1).log | tail -n 1); echo "      $$$${verdict:-no verdict}" >> $$(SIGNOFF_SUMMARY)
+	$$(call signoff_step,proof of release 1.1.1's synthesis against its RTL,$(MAKE) --no-print-directory equiv_reset_synth)
+	$$(call signoff_step,SLVT share,python3 scripts/slvt_share.py $(RESET)_$(1)/final/$(DESIGN).def --limit $(ECO_SLVT_SHARE))
+	$$(call signoff_step,instances changed,python3 scripts/eco_changes.py --base $(RESET_START_$(1))/$(DESIGN).def \
+	    --eco $(RESET)_$(1)/final/$(DESIGN).def --limit $(ECO_CHANGE_SHARE))
+	$$(call signoff_step,four-state reset check on release 1.1.1's RTL,$(MAKE) --no-print-directory xcheck XCHECK_RTL="$$(RESET_RTL)" XCHECK_ID=54480101)
+	$$(call signoff_step,scan shift on the final netlist,$(MAKE) --no-print-directory scan_sim_reset_$(1))
+	@echo; cat $$(SIGNOFF_SUMMARY)
+	@! grep -q '^FAIL' $$(SIGNOFF_SUMMARY)
+endef
+SIGNOFF_R111_base := signoff/thp_tributary_r111.toml
+SIGNOFF_R111_eco  := signoff/thp_tributary_eco_r111.toml
+$(foreach revision,$(RESET_REVISIONS),$(eval $(call reset_rules,$(revision))))
+
+.PHONY: scan_sim_reset_base scan_sim_reset_eco views_r111_base views_r111_eco
+
+# Release 1.1.1's views: each revision's checked, the two compared, and
+# each compared with its release 1.1 revision, whose abstract and pin list
+# it must equal
+views_r111: $(foreach revision,base eco r11_base r11_eco r111_base r111_eco,$(call view_files,$(revision))) \
+    scripts/check_views.tcl scripts/compare_views.py
+	status=0; \
+	$(foreach revision,r111_base r111_eco,$(foreach mode,$(VIEW_MODES),\
+	    $(call view_env,$(revision)) VIEW_MODE=$(mode) $(LAYOUT) scripts/check_views.tcl 2>&1 \
+	    | tee $(VIEW_WORK_$(revision))/check_$(mode).log || status=1;)) \
+	python3 scripts/compare_views.py --base $(VIEW_WORK_r111_base) --eco $(VIEW_WORK_r111_eco) \
+	    --modes $(VIEW_MODES) 2>&1 | tee $(VIEW_WORK_r111_eco)/compare.log || status=1; \
+	$(foreach revision,base eco,\
+	    python3 scripts/compare_views.py --base $(VIEW_WORK_r11_$(revision)) --eco $(VIEW_WORK_r111_$(revision)) \
+	    --modes $(VIEW_MODES) 2>&1 | tee $(VIEW_WORK_r111_$(revision))/compare_r11.log || status=1; \
+	    $(foreach file,.lef _pins.txt,cmp $(VIEW_OUT_r11_$(revision))/$(DESIGN)$(file) $(VIEW_OUT_r111_$(revision))/$(DESIGN)$(file) \
+	    && echo "views: $(DESIGN)$(file) of r111_$(revision) equals release 1.1's" || status=1;)) \
+	exit $$status
+
+# Release 1.1.1: both revisions, one whole run after the other, then the
+# views. From a clean checkout this builds release 1.0.1's and 1.1's
+# layouts on the way. Every part runs even after one fails.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff_r111_eco || status=1; \
+	$(MAKE) --no-print-directory signoff_r111_base || status=1; \
+	$(MAKE) --no-print-directory views_r111 || status=1; \
+	cat build/signoff_r111_eco.summary build/signoff_r111_base.summary; \
 	exit $$status
