@@ -402,12 +402,14 @@ Rule                                      Requirement                      Refer
 ``sym_valid`` after ``core_rst_n`` rises  low at the first four rising     interface specification, 5
                                           edges of ``core_clk``
 ``reg_req`` while ``reg_rst_n`` is low    low                              interface specification, 4
-Functional use after a scan shift         both resets                      design specification, 6.4
+Functional use after power-up and after   both resets, in either order     design specification, 6.4
+a scan shift
 ========================================  ===============================  ================================
 
 Each reset may be asserted alone. A core reset returns the coefficients
-and registers to their reset values, and a register access waits until the
-core leaves reset. A register reset clears the register port and cancels
+and registers to their reset values. A register access that it meets
+before the core has taken it is acknowledged without being carried out,
+and a new request waits until the core leaves reset. A register reset clears the register port and cancels
 an access still waiting for its acknowledge, without disturbing the core
 or its traffic (design specification, section 6.2, and interface
 specification, section 4.1).

@@ -77,15 +77,16 @@ the tap number, 0 to TAPS - 1.
 =============  ============  ======  ============================================================
 Address        Name          Access  Content
 =============  ============  ======  ============================================================
-0x0000         ID            RO      0x5448_0001 in release 1.0.1, 0x5448_0101 in release 1.1
+0x0000         ID            RO      0x5448_0001 in release 1.0.1, 0x5448_0101 in releases 1.1 and 1.1.1
 0x0001         CONTROL       RW      bit 0: adapt C1 and C2; bit 8 + t: adapt R_t
 0x0002         ERR_DELAY     RW      bits 3:0: error latency E = 8 + value core cycles
 0x0003         STATUS        RW1C    bit 0: late commit (write 1 to clear); bit 1: commit armed
                                      (RO); bit 2: history filled, 64 blocks since reset (RO);
                                      bit 3: commit refused (write 1 to clear); bit 4: edge, the
                                      coefficients in use on or beyond the edge of the supported
-                                     region (RO, release 1.1)
-0x0004         BLOCK_COUNT   RO      bits 15:0: block count b, gap blocks included, modulo 65,536
+                                     region (RO, from release 1.1)
+0x0004         BLOCK_COUNT   RO      bits 15:0: count b of the next block, the number of blocks taken
+                                     since the core reset, gap blocks included, modulo 65,536
 0x0005         COMMIT        RW      write: bits 15:0 = N, arms a commit unless one is armed;
                                      read: bits 15:0 = N of the last armed commit, bit 16 = armed
 0x0010         C1            RW      bits 8:0; write to shadow, read the value in use
@@ -112,12 +113,16 @@ All register port signals are sampled at the rising edge of ``reg_clk``.
    idle and the register domain is out of reset.
 3. The access is carried out in the core. ``reg_ack`` is then high for
    exactly one cycle, and ``reg_rdata`` holds the read data (zero for a write)
-   from that cycle until the next acknowledge.
+   from that cycle until the next acknowledge, or until a register reset
+   acts, which clears it to zero.
 4. The port is idle again from the second edge after the one that raised
    ``reg_ack``. A request that is still high at that edge is a new request.
 
 An access takes at most 12 ``reg_clk`` cycles from acceptance to
-acknowledge while the core is out of reset.
+acknowledge while the core is out of reset. While the core is in reset it
+holds its side of the handshake in the acknowledge state, so the port
+accepts no request then, and an access that it holds is acknowledged
+without being carried out.
 
 4.1 Accesses that meet a reset
 ------------------------------
@@ -135,8 +140,12 @@ it, and a cancelled write could then be carried out twice, which is why
 ==============================================  ===============================================
 Case                                            Outcome
 ==============================================  ===============================================
-Core in reset when the request reaches it       Not carried out until the core leaves reset;
-                                                then carried out once and acknowledged.
+Request while the core is in reset              Not accepted until the port sees the core's
+                                                acknowledge fall, within four ``reg_clk``
+                                                cycles after the core reset ends; then carried
+                                                out once and acknowledged.
+Core reset before the core took the access      Acknowledged once, not carried out. The read
+                                                data are not defined.
 Core reset after the access was carried out,    Acknowledged once. A written value is then
 before the acknowledge                          cleared by the reset.
 Request while the register domain is in reset   Not accepted.
@@ -147,8 +156,17 @@ Register reset acting before the acknowledge    Cancelled: no ``reg_ack``. The a
                                                 ``reg_rst_n`` is high.
 First edge after the register reset ends        A request is accepted as soon as any withdrawn
                                                 access has finished in the core.
-Both resets together                            Withdrawn; the core's registers are reset.
+Both resets together: the register reset acts   Cancelled: no ``reg_ack`` once the register
+while the core is in reset                      reset acts. The access is not carried out after
+                                                the core reset, and a value that it wrote
+                                                before the core reset is cleared by it.
 ==============================================  ===============================================
+
+After power-up and after a scan shift the handshake can hold any state.
+Both resets at their minimum lengths, in either order or overlapping,
+leave every register at its reset value and carry out no access. A
+``reg_ack`` without a request can appear until the register reset acts,
+and never after it.
 
 4.2 Requests that meet on one field
 -----------------------------------
@@ -212,7 +230,6 @@ A block presented with ``sym_valid`` high in cycle t leaves with
 ``dac_valid`` high in cycle t + 20. A gap in cycle t, after the first block,
 leaves as zero samples with ``dac_valid`` low in cycle t + 20.
 
-``reg_ack`` is high at the third rising edge of ``reg_clk`` after the one
-that accepted the request in each of the 155 accesses that the four-state
-reset check times, at both core periods (``make xcheck``). The limit is the
-12 cycles of section 4.
+``reg_ack`` is sampled high at the fourth or fifth rising edge of
+``reg_clk`` after the one that accepted the request, depending on the phase
+of the clocks. The limit is the 12 cycles of section 4.

@@ -92,9 +92,11 @@ The linear part of the recursion is unrolled over the window::
     V0[n] = (P[n] + 256) >> 9                             unit 1/32
 
 PA does not depend on earlier samples and is computed ahead of the
-reflection loop. Symbols, RS values and offsets of symbols before the first
-block after a core reset, and those of a gap block (section 5.1), are taken
-as zero.
+reflection loop. PR reaches up to six RS values of the previous block. RS
+values of an earlier block are those formed for that block, with its own
+coefficients, delays and masks. Symbols, RS values and offsets of symbols
+before the first block after a core reset, and those of a gap block
+(section 5.1), are taken as zero.
 
 3.4 Candidates and selection
 ----------------------------
@@ -285,7 +287,8 @@ C1, C2, R_t and D_t are written into shadow fields, and a field that has
 been written since the last commit write is marked. A write of COMMIT with
 a block count N, made while no commit is armed, copies every marked field
 into the commit's own set of fields, clears the marks and arms the commit.
-The commit applies to the first block taken after the write whose count b
+The commit applies to the first block taken in a later cycle than the one
+that carries out the write whose count b
 satisfies (b - N) mod 65,536 < 32,768, so N may lie at most 32,768 blocks
 ahead of the next block, and a count further ahead is taken as passed. At the end of the cycle
 after the one that takes block b, every field of the set is copied into the
@@ -347,16 +350,35 @@ enable includes the synchronized reset, so that a gated register sees its
 reset.
 
 ``core_rst_n`` must be held low for at least 48 ``core_clk`` cycles, which is
-at least eight ``reg_clk`` periods at either core frequency. The length
-covers the synchronizer (two cycles), the longest valid pipeline of the
-core (under 32 cycles, the error delay line included), and three
-``reg_clk`` periods for the register port to see the core in reset. The
-first two run one after the other (at most 34 cycles) and the third runs
-beside them (18 cycles at 675.6 ps), so 48 cycles leave 14 in hand. A core
-reset alone
+at least eight ``reg_clk`` periods at either core frequency. The
+synchronizer starts the core reset at the second or third rising edge of
+``core_clk`` after ``core_rst_n`` falls, and ``dac_valid`` and
+``dac_sample`` are cleared at the edge after. The length covers the
+synchronizer (two cycles), the longest valid pipeline of the core (under
+32 cycles, the error delay line included), and the register port's round
+trip through a core reset. The first two run one after the other (at most
+34 cycles).
+
+In every cycle of a core reset the core holds the register port's
+acknowledge high, and after the reset it keeps it high until the request
+falls, so the core takes no access from the start of the reset until the
+request has fallen. The register side sees the acknowledge within three
+``reg_clk`` periods, finishes a held access with one ``reg_ack`` without it
+being carried out, and drops its request at the next edge, which the core
+sees within three cycles. This round trip takes at most 28 cycles at 675.6
+ps (16 ns of ``reg_clk`` and four core cycles) and runs beside the first
+two, so 48 cycles leave 14 in hand. A request that power-up or a scan shift
+leaves in the register domain is finished the same way, so both resets, in
+either order or overlapping, leave every register at its reset value. The
+round trip ends inside the reset only when ``reg_clk`` runs at its rated
+period of 4.0 ns through the core reset; with a slower or stopped
+``reg_clk`` the held request is still never carried out, and its ``reg_ack``
+comes after the reset. A core reset alone
 
 - clears every valid bit, the block counter, the offset seeds, the symbol
-  and RS history, the error delay line's valid bits and the commit state;
+  and RS history, the error delay line's valid bits and the commit state
+  (the marks, the armed commit and its N, which reads 0, STATUS.late and
+  STATUS.refused);
 - sets every coefficient, shadow field and register to its reset value
   (C1 = C2 = 0, R_t = 0, D_t = 448, CONTROL = 0, ERR_DELAY = 0);
 - drives ``dac_valid`` low and ``dac_sample`` to zero;
@@ -403,8 +425,9 @@ The scan shift mode ``shift`` runs both clocks at 10 ns with ``scan_en``
 high. Full scan uses the ASAP7 mux-scan flip-flops, inserted after the
 floorplan and stitched by location after global placement, with at most
 600 flip-flops a chain and separate chains for each clock. No chain ends on
-the first stage of a synchronizer. The functional state after a scan shift
-is undefined, and both resets are required before functional use.
+the first stage of a synchronizer. The functional state after power-up and
+after a scan shift is undefined, and both resets, in either order, are
+required before functional use.
 
 6.5 Clock tree
 --------------
