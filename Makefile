@@ -811,6 +811,16 @@ RESET_RTL   = $(call reset_design,d['files'])
 RESET_BENCH = $(call reset_design,d['bench']['files'])
 RESET_RUNS  = $(call reset_design,['|'.join(run.split()) for run in d['bench']['plusargs']])
 
+# The model's tests in the patched copy
+.PHONY: reset_model
+reset_model: $(RESET_SRC)/applied
+	cd $(RESET_SRC)/model && python3 -m pytest -q -p no:cacheprovider
+
+# The four-state reset check on the patched RTL
+.PHONY: xcheck_r111
+xcheck_r111: $(RESET_SRC)/applied
+	$(MAKE) --no-print-directory xcheck XCHECK_RTL="$(RESET_RTL)" XCHECK_ID=54480101
+
 # Every run of the patched bench on the patched RTL
 reset_bench: $(RESET_SRC)/applied $(CELL_MODELS)/files.f
 	@mkdir -p $(RESET)/bench
@@ -901,7 +911,7 @@ signoff_r111_$(1): reset_$(1) views_r111_$(1) $(RESET)/synth/$(DESIGN).v
 	$$(call signoff_step,SLVT share,python3 scripts/slvt_share.py $(RESET)_$(1)/final/$(DESIGN).def --limit $(ECO_SLVT_SHARE))
 	$$(call signoff_step,instances changed,python3 scripts/eco_changes.py --base $(RESET_START_$(1))/$(DESIGN).def \
 	    --eco $(RESET)_$(1)/final/$(DESIGN).def --limit $(ECO_CHANGE_SHARE))
-	$$(call signoff_step,four-state reset check on release 1.1.1's RTL,$(MAKE) --no-print-directory xcheck XCHECK_RTL="$$(RESET_RTL)" XCHECK_ID=54480101)
+	$$(call signoff_step,four-state reset check on release 1.1.1's RTL,$(MAKE) --no-print-directory xcheck_r111)
 	$$(call signoff_step,scan shift on the final netlist,$(MAKE) --no-print-directory scan_sim_reset_$(1))
 	@echo; cat $$(SIGNOFF_SUMMARY)
 	@! grep -q '^FAIL' $$(SIGNOFF_SUMMARY)
