@@ -790,9 +790,10 @@ def check_scan(design, cells, check):
         chains[port] = (members, ends[0][1] if ends and ends[0][0] == "PIN" else None)
 
     stitched = [port for port, (members, _) in chains.items() if members]
-    if not stitched:
-        check.result("scan chains", True,
-                     f"not stitched: {len(scan_flops)} scan flops, {len(chains)} scan inputs")
+    if not scan_flops or not stitched:
+        check.result("scan chains", False,
+                     f"not stitched: {len(scan_flops)} scan flops, no chain from "
+                     f"{len(chains)} scan inputs")
         return
     lengths = []
     in_chains = set()
