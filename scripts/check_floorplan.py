@@ -16,6 +16,7 @@ PASS_THROUGH = re.compile(r"^(BUF|INV|CKINV|HB\d)")
 CLOCK_GATE = re.compile(r"^ICG")
 FILL = re.compile(r"^(FILLER|DECAP)")
 LAYER_NUMBER = re.compile(r"^[MV](\d+)$")
+ASYNC_PORTS = ("core_rst_n", "reg_rst_n")
 
 
 # ==============================================================================
@@ -765,7 +766,29 @@ def check_scan(design, cells, check):
             depth += 1
         return None
 
+    def source_of(net):
+        """The port or cell that drives a net, past buffers and inverters."""
+        for _ in range(64):
+            driver = drivers.get(net)
+            if driver is None or driver[0] == "PIN":
+                return driver
+            master = design.components[driver[0]]["master"]
+            if not PASS_THROUGH.match(master):
+                return driver
+            inputs = input_of(driver[0])
+            net = pin_net.get((driver[0], inputs[0])) if inputs else None
+        return None
+
+    def is_first_stage(instance):
+        source = source_of(pin_net.get((instance, "D")))
+        if source is None:
+            return False
+        if source[0] == "PIN":
+            return source[1] in ASYNC_PORTS
+        return is_scan(source[0]) and clock_of(source[0]) != clock_of(instance)
+
     scan_flops = [n for n in design.components if is_scan(n)]
+    first_stages = {n for n in scan_flops if is_first_stage(n)}
     chains = {}
     problems = []
     for port in sorted(design.pins, key=lambda n: [int(t) if t.isdigit() else t
@@ -809,12 +832,20 @@ def check_scan(design, cells, check):
             problems.append(f"{port}: clocks {', '.join(sorted(str(c) for c in clocks))}")
         if end is None:
             problems.append(f"{port}: does not reach a scan output")
+        if members[-1] in first_stages:
+            problems.append(f"{port}: ends on the synchronizer stage {members[-1]}")
     loose = len(scan_flops) - len(in_chains)
     if loose:
         problems.append(f"{loose} scan flops in no chain")
+
+    # The block holds reset synchronizers. Where none is found the tracing
+    # has missed them, and the end rule would pass unchecked.
+    if not first_stages:
+        problems.append("no synchronizer first stage found")
     check.result("scan chains", not problems,
                  f"{len(lengths)} chains, {sum(lengths)} flops, longest {max(lengths)}, "
-                 f"one clock each")
+                 f"one clock each, none ending on one of {len(first_stages)} "
+                 f"synchronizer first stages")
     for line in problems[:8]:
         check.note(line)
 
