@@ -58,9 +58,10 @@ write_def $out_dir/${name}_global.def
 # Scan chains
 # ==============================================================================
 
-if {[file exists $::env(SCAN_STITCH_TCL)]} {
-    source $::env(SCAN_STITCH_TCL)
+if {![file exists $::env(SCAN_STITCH_TCL)]} {
+    error "place: no scan stitch script at '$::env(SCAN_STITCH_TCL)'"
 }
+source $::env(SCAN_STITCH_TCL)
 
 # ==============================================================================
 # Input buffers
