@@ -19,6 +19,22 @@ there. The table lists the input and what the check reported.
      - placed DEF with one macro of tap 3 turned to R0 and one cell moved
        to (180, 300) um, inside the keep-out; a missing DEF
      - FAIL on macro orientation and on keep-out cells, exit 1; exit 1
+   * - ``scripts/check_floorplan.py``, scan chains
+     - the global-placement DEF, written before the chains are stitched; a
+       copy of the placed DEF in which the ``scan_in[63]`` chain ends on
+       ``u_reg_reset.first``
+     - ``not stitched: 18178 scan flops, no chain from 64 scan inputs``,
+       exit 1; ``scan_in[63]: ends on the synchronizer stage
+       u_reg_reset.first$_DFF_P_``, exit 1
+   * - ``scripts/macro_derate.tcl`` (``make derate``)
+     - the routed ECO stage of release 1.0.1's base timed at 580 ps; a
+       parasitics file that does not exist
+     - ``FAIL read setup slack -14.8 ps at late derate 1.35, core_clk
+       580.0 ps``, exit 1; ``FAIL no parasitics at ...``, exit 1
+   * - ``flow/place.tcl``
+     - ``SCAN_STITCH_TCL`` naming a missing file
+     - stops after global placement with ``no scan stitch script at
+       ...``, exit 1
    * - ``scripts/slvt_share.py``
      - netlist with 49.9% SLVT cells
      - fail, exit 1
