@@ -269,10 +269,6 @@ scan_sim: $(FLOW)/place/$(DESIGN).odb
 	    --netlist $(FLOW)/place/scan_chains.v --out $(SCAN_SIM)
 	$(call SIMULATE,scan_shift_tb,$(call SIMULATE_LIST,$(SCAN_SIM)/files.f),) 2>&1 | tee $(SCAN_SIM)/sim.log
 
-# Register file read and write paths at SS on the routed design, at the
-# base period, under sign-off's late derate and the flow's.
-derate: $(FLOW)/eco/$(DESIGN).odb
-	env -u CORE_CLK_PERIOD MACRO_LATE_DERATE=$(MACRO_LATE_DERATE) $(LAYOUT) scripts/macro_derate.tcl 2>&1 | tee $(FLOW)/eco/macro_derate.log
 
 # The sign-off configuration's feed points, rewritten from the floorplan's
 # M9 straps. The result is committed; the target fails when it differs, so
@@ -572,6 +568,7 @@ signoff_eco: eco_revision
 	$(call signoff_step,proof of the last round,$(MAKE) --no-print-directory equiv_eco)
 	$(call signoff_step,SLVT share,python3 scripts/slvt_share.py $(ECO_FINAL)/$(DESIGN).def --limit $(ECO_SLVT_SHARE))
 	$(call signoff_step,instances changed,python3 scripts/eco_changes.py --base $(ECO_BASE).def --eco $(ECO_FINAL)/$(DESIGN).def --limit $(ECO_CHANGE_SHARE))
+	$(call signoff_step,register file derates,$(MAKE) --no-print-directory derate_eco)
 	@echo; cat $(SIGNOFF_SUMMARY)
 	@! grep -q '^FAIL' $(SIGNOFF_SUMMARY)
 
@@ -913,12 +910,39 @@ signoff_r111_$(1): reset_$(1) views_r111_$(1) $(RESET)/synth/$(DESIGN).v
 	    --eco $(RESET)_$(1)/final/$(DESIGN).def --limit $(ECO_CHANGE_SHARE))
 	$$(call signoff_step,four-state reset check on release 1.1.1's RTL,$(MAKE) --no-print-directory xcheck_r111)
 	$$(call signoff_step,scan shift on the final netlist,$(MAKE) --no-print-directory scan_sim_reset_$(1))
+	$$(call signoff_step,register file derates,$(MAKE) --no-print-directory derate_r111_$(1))
 	@echo; cat $$(SIGNOFF_SUMMARY)
 	@! grep -q '^FAIL' $$(SIGNOFF_SUMMARY)
 endef
 SIGNOFF_R111_base := signoff/thp_tributary_r111.toml
 SIGNOFF_R111_eco  := signoff/thp_tributary_eco_r111.toml
 $(foreach revision,$(RESET_REVISIONS),$(eval $(call reset_rules,$(revision))))
+
+# Register file read and write paths at SS, under sign-off's late derate and
+# the flow's, each layout at its own period. The check fails on a negative
+# slack at either derate. A layout without parasitics beside it, such as a
+# final folder's, is extracted into the target's own folder.
+# $(call macro_derate,DATABASE,PERIOD,FOLDER[,PARASITICS])
+macro_derate = mkdir -p $(3) && CORE_CLK_PERIOD=$(2) MACRO_LATE_DERATE=$(MACRO_LATE_DERATE) \
+    DERATE_INPUT=$(1) DERATE_SPEF=$(4) DERATE_OUT=$(3) \
+    $(LAYOUT) scripts/macro_derate.tcl 2>&1 | tee $(3)/macro_derate.log
+
+.PHONY: derate derate_eco derate_r111_base derate_r111_eco
+
+# Release 1.0.1's base revision on the routed ECO stage
+derate: $(FLOW)/eco/$(DESIGN).odb
+	$(call macro_derate,$<,$(BASE_PERIOD),$(FLOW)/eco,$(FLOW)/eco/$(DESIGN).spef)
+
+# Release 1.0.1's ECO revision
+derate_eco: $(ECO_FINAL)/$(DESIGN).odb
+	$(call macro_derate,$<,$(ECO_PERIOD),$(ECO_BUILD)/derate)
+
+# Release 1.1.1's revisions
+derate_r111_base: $(RESET)_base/final/$(DESIGN).odb
+	$(call macro_derate,$<,$(RESET_PERIOD_base),$(RESET)_base/derate)
+
+derate_r111_eco: $(RESET)_eco/final/$(DESIGN).odb
+	$(call macro_derate,$<,$(RESET_PERIOD_eco),$(RESET)_eco/derate)
 
 .PHONY: scan_sim_reset_base scan_sim_reset_eco views_r111_base views_r111_eco
 
