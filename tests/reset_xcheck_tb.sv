@@ -21,6 +21,7 @@ module reset_xcheck_tb;
   localparam int          SETTLE_EDGES      = 16;
   localparam int          SYNC_EDGES        = 3;
   localparam int          TAPS              = 4;
+  localparam int          TRAFFIC_CYCLES    = 1500;
 
   localparam logic [15:0] ADDR_ID           = 16'h0000;
   localparam logic [15:0] ADDR_CONTROL      = 16'h0001;
@@ -108,6 +109,46 @@ module reset_xcheck_tb;
   );
 
   // ==========================================================================
+  // Second design: core reset over before the register reset
+  // ==========================================================================
+
+  // dut_late shares the core pins and both clocks with dut. Its register
+  // reset is high from time zero and asserted only after the core reset has
+  // ended, so its register domain stays unknown through the core reset.
+  logic         late_reg_rst_n = 1'b1;
+  logic         late_reg_req   = 1'b0;
+  logic         late_reg_write = 1'bx;
+  logic [15:0]  late_reg_addr  = 'x;
+  logic [31:0]  late_reg_wdata = 'x;
+  wire          late_dac_valid;
+  wire  [255:0] late_dac_sample;
+  wire          late_reg_ack;
+  wire  [31:0]  late_reg_rdata;
+  wire  [63:0]  late_scan_out;
+
+  thp_tributary dut_late (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .sym_valid  (sym_valid),
+    .sym_level  (sym_level),
+    .dac_valid  (late_dac_valid),
+    .dac_sample (late_dac_sample),
+    .err_valid  (err_valid),
+    .err_sign   (err_sign),
+    .reg_clk    (reg_clk),
+    .reg_rst_n  (late_reg_rst_n),
+    .reg_req    (late_reg_req),
+    .reg_write  (late_reg_write),
+    .reg_addr   (late_reg_addr),
+    .reg_wdata  (late_reg_wdata),
+    .reg_ack    (late_reg_ack),
+    .reg_rdata  (late_reg_rdata),
+    .scan_en    (1'b0),
+    .scan_in    (64'd0),
+    .scan_out   (late_scan_out)
+  );
+
+  // ==========================================================================
   // Failures and coverage
   // ==========================================================================
 
@@ -127,6 +168,9 @@ module reset_xcheck_tb;
   int requests_at_release = 0;
   int withdrawn           = 0;
   int reads_checked       = 0;
+  int late_reads          = 0;
+  int held_starts         = 0;
+  int held_acks           = 0;
 
   function automatic void fail(string message);
     failures++;
@@ -187,6 +231,24 @@ module reset_xcheck_tb;
       |=> (!reg_rst_n || (reg_req && $stable({reg_write, reg_addr, reg_wdata}))))
     else rule_broken("reg_req, reg_write, reg_addr or reg_wdata changed before reg_ack");
 
+  // Register port of dut_late
+  late_register_controls_known: assert property (
+    @(posedge reg_clk) !$isunknown({late_reg_rst_n, late_reg_req}))
+    else rule_broken("late_reg_rst_n or late_reg_req unknown");
+
+  late_request_known: assert property (
+    @(posedge reg_clk) late_reg_req |-> !$isunknown({late_reg_write, late_reg_addr, late_reg_wdata}))
+    else rule_broken("late_reg_write, late_reg_addr or late_reg_wdata unknown with late_reg_req high");
+
+  late_request_low_in_reset: assert property (
+    @(posedge reg_clk) !late_reg_rst_n |-> !late_reg_req)
+    else rule_broken("late_reg_req high while late_reg_rst_n is low");
+
+  late_request_held: assert property (
+    @(posedge reg_clk) (late_reg_req && late_reg_ack !== 1'b1 && late_reg_rst_n)
+      |=> (!late_reg_rst_n || (late_reg_req && $stable({late_reg_write, late_reg_addr, late_reg_wdata}))))
+    else rule_broken("late_reg_req, late_reg_write, late_reg_addr or late_reg_wdata changed before late_reg_ack");
+
   // ==========================================================================
   // Core outputs
   // ==========================================================================
@@ -246,6 +308,8 @@ module reset_xcheck_tb;
   bit          request_open  = 1'b0;
   bit          request_quiet = 1'b0;
   bit          last_req      = 1'b0;
+  bit          held_open     = 1'b0;
+  bit          held_acked    = 1'b0;
   int          open_edges    = 0;
   int          reset_edges   = 0;
   int          settled_edges = 0;
@@ -264,7 +328,14 @@ module reset_xcheck_tb;
       if ($isunknown({reg_ack, reg_rdata}))
         fail("reg_ack or reg_rdata unknown");
 
-      if (reg_ack === 1'b1) begin
+      // A request left in the register domain may get its one reg_ack
+      // until the register reset acts, and none after.
+      if (reg_ack === 1'b1 && held_open && !request_open) begin
+        held_acks++;
+        if (held_acked)
+          fail("second reg_ack for a request left in the register domain");
+        held_acked = 1'b1;
+      end else if (reg_ack === 1'b1) begin
         acks++;
         if (!request_open)
           fail("reg_ack with no open request");
@@ -284,6 +355,8 @@ module reset_xcheck_tb;
       last_rdata = reg_rdata;
 
       reset_edges = reg_rst_n ? 0 : reset_edges + 1;
+      if (reset_edges >= SYNC_EDGES)
+        held_open = 1'b0;
       if (reset_edges >= SYNC_EDGES && request_open) begin
         withdrawn++;
         request_open = 1'b0;
@@ -303,6 +376,39 @@ module reset_xcheck_tb;
     end
     last_req = reg_req;
   end
+
+  // dut_late's register port is watched once its register reset has acted,
+  // and its core outputs from the core release. The two cores take the same
+  // inputs and run alike until dut's registers are first written.
+  bit late_watch       = 1'b0;
+  bit late_open        = 1'b0;
+  bit late_compare     = 1'b0;
+  int late_reset_edges = 0;
+
+  always @(posedge reg_clk) begin
+    late_reset_edges = late_reg_rst_n ? late_reset_edges : late_reset_edges + 1;
+    if (late_reset_edges > SYNC_EDGES)
+      late_watch = 1'b1;
+
+    if (late_watch) begin
+      checks++;
+      if ($isunknown({late_reg_ack, late_reg_rdata}))
+        fail("late_reg_ack or late_reg_rdata unknown");
+      if (late_reg_ack === 1'b1 && !late_open)
+        fail("late_reg_ack with no open request");
+      if (late_reg_ack === 1'b1)
+        late_open = 1'b0;
+    end
+  end
+
+  always @(posedge core_clk)
+    if (core_watch) begin
+      checks++;
+      if ($isunknown({late_dac_valid, late_dac_sample}))
+        fail("late_dac_valid or late_dac_sample unknown");
+      else if (late_compare && {late_dac_valid, late_dac_sample} !== {dac_valid, dac_sample})
+        fail("dut_late's DAC outputs differ from dut's");
+    end
 
   // scan_out is not checked, because it is tied off until layout stitches
   // the chains and then shows datapath flip-flops that have no reset.
@@ -390,7 +496,8 @@ module reset_xcheck_tb;
   // slack either side of 64 blocks after the reset.
   function automatic void check_read(logic [15:0] address, logic [31:0] data,
                                      int blocks_before, int blocks_after,
-                                     logic [31:0] expected = 'x, logic [31:0] other = 'x);
+                                     logic [31:0] expected = 'x, logic [31:0] other = 'x,
+                                     string label = "dut");
     reads_checked++;
     case (address)
       ADDR_ID:
@@ -411,7 +518,7 @@ module reset_xcheck_tb;
       default: ;
     endcase
     if (!$isunknown(expected) && data !== expected && data !== other)
-      fail($sformatf("read of 0x%04h returned 0x%08h, expected 0x%08h%s", address, data, expected,
+      fail($sformatf("%s: read of 0x%04h returned 0x%08h, expected 0x%08h%s", label, address, data, expected,
                      $isunknown(other) ? "" : $sformatf(" or 0x%08h", other)));
   endfunction
 
@@ -598,6 +705,55 @@ module reset_xcheck_tb;
     register_traffic(3);
   endtask
 
+  // A write left in the register domain as power-up or a scan shift leaves
+  // it, placed once the core reset has acted, with the core reset over
+  // before the register reset acts. The write must never be carried out,
+  // and with CONTROL never written the core must not adapt.
+  task automatic held_request(logic [15:0] address, logic [31:0] data);
+    @(negedge reg_clk);
+    core_reset_due = 1'b1;
+    @(negedge core_rst_n);
+    core_wait(SYNC_EDGES + 1);
+
+    @(negedge reg_clk);
+    dut.u_regs.xfer_req          = 1'b1;
+    dut.u_regs.xfer_write        = 1'b1;
+    dut.u_regs.xfer_addr         = address;
+    dut.u_regs.xfer_wdata        = data;
+    dut.u_regs.reg_ack           = 1'b0;
+    dut.u_regs.u_sync_ack.first  = 1'b0;
+    dut.u_regs.u_sync_ack.second = 1'b0;
+    dut.u_reg_cdc.xfer_ack       = 1'b0;
+    dut.u_reg_cdc.reading        = 1'b0;
+    held_open  = 1'b1;
+    held_acked = 1'b0;
+    held_starts++;
+
+    if (!core_rst_n)
+      @(posedge core_rst_n);
+    @(negedge reg_clk);
+    reg_rst_n = 1'b0;
+    repeat (REG_RESET_CYCLES) @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+
+    read_reset_values();
+    core_wait(TRAFFIC_CYCLES);
+    read_register(ADDR_CONTROL, '0);
+    read_register(ADDR_C1, '0);
+    read_register(ADDR_C2, '0);
+    for (int tap = 0; tap < TAPS; tap++)
+      read_register(ADDR_R0 + tap, '0);
+  endtask
+
+  task automatic held_requests();
+    held_request(ADDR_CONTROL, 32'h0000_0F01);
+    core_wait(60);
+    held_request(ADDR_COMMIT, 32'h0000_7FFF);
+    core_wait(60);
+    held_request(ADDR_ERR_DELAY, 32'h0000_000F);
+    core_wait(60);
+  endtask
+
   task automatic mid_traffic_resets();
     core_reset_in_flight();
     core_wait(60);
@@ -609,6 +765,71 @@ module reset_xcheck_tb;
     core_wait(60);
     both_resets();
     core_wait(60);
+    held_requests();
+  endtask
+
+  // dut_late's register master, one read at a time
+  task automatic late_read(logic [15:0] address, logic [31:0] expected = 'x);
+    logic [31:0] data;
+    int          blocks_before;
+    int          edges;
+    @(negedge reg_clk);
+    late_reg_write = 1'b0;
+    late_reg_addr  = address;
+    late_reg_wdata = $urandom;
+    late_reg_req   = 1'b1;
+    late_open      = 1'b1;
+    blocks_before  = blocks_taken;
+    late_reads++;
+
+    edges = 0;
+    do begin
+      @(posedge reg_clk);
+      edges++;
+    end while (late_reg_ack !== 1'b1 && edges <= ACK_LIMIT);
+    data = late_reg_rdata;
+    if (late_reg_ack !== 1'b1)
+      fail($sformatf("no late_reg_ack %0d reg_clk cycles after the request", ACK_LIMIT));
+    else
+      check_read(address, data, blocks_before, blocks_taken, expected, 'x, "dut_late");
+
+    @(negedge reg_clk);
+    late_reg_req   = 1'b0;
+    late_reg_write = 1'bx;
+    late_reg_addr  = 'x;
+    late_reg_wdata = 'x;
+  endtask
+
+  // Both resets of dut_late from the all-unknown start, the register reset
+  // asserted after the core reset ends, then traffic with adaptation off
+  task automatic late_power_up();
+    @(posedge core_rst_n);
+    late_compare = 1'b1;
+    @(negedge reg_clk);
+    late_reg_rst_n = 1'b0;
+    repeat (REG_RESET_CYCLES) @(negedge reg_clk);
+    late_reg_rst_n = 1'b1;
+
+    late_read(ADDR_ID);
+    late_read(ADDR_STATUS);
+    late_read(ADDR_BLOCK_COUNT);
+    late_read(ADDR_CONTROL, '0);
+    late_read(ADDR_ERR_DELAY, '0);
+    late_read(ADDR_COMMIT, '0);
+    late_read(ADDR_C1, '0);
+    late_read(ADDR_C2, '0);
+    for (int tap = 0; tap < TAPS; tap++) begin
+      late_read(ADDR_R0 + tap, '0);
+      late_read(ADDR_D0 + tap, DELAY_RESET);
+    end
+
+    core_wait(TRAFFIC_CYCLES);
+    late_read(ADDR_CONTROL, '0);
+    late_read(ADDR_C1, '0);
+    late_read(ADDR_C2, '0);
+    for (int tap = 0; tap < TAPS; tap++)
+      late_read(ADDR_R0 + tap, '0);
+    late_compare = 1'b0;
   endtask
 
   // ==========================================================================
@@ -629,7 +850,10 @@ module reset_xcheck_tb;
       end
     join_none
 
-    power_up();
+    fork
+      power_up();
+      late_power_up();
+    join
     core_wait(100);
     mid_traffic_resets();
 
@@ -641,8 +865,8 @@ module reset_xcheck_tb;
     @(negedge reg_clk);
     if (request_open)
       fail("request still open at the end");
-    if (first_blocks_sent != 9 || first_blocks_out != first_blocks_sent)
-      fail($sformatf("%0d first blocks sent, %0d seen at the latency, 9 expected",
+    if (first_blocks_sent != 15 || first_blocks_out != first_blocks_sent)
+      fail($sformatf("%0d first blocks sent, %0d seen at the latency, 15 expected",
                      first_blocks_sent, first_blocks_out));
     if (withdrawn != 4)
       fail($sformatf("%0d requests withdrawn by a register reset, 4 expected", withdrawn));
@@ -651,12 +875,17 @@ module reset_xcheck_tb;
                      requests_in_reset, requests_at_release, acks_in_core_reset));
     if (latency_checks == 0 || reads_checked == 0 || accesses_timed == 0)
       fail("no latency, read data or access time checked");
+    if (late_reads != 23 || held_starts != 6)
+      fail($sformatf("%0d reads of dut_late, 23 expected, %0d requests left in the register domain, 6 expected",
+                     late_reads, held_starts));
 
     $display("XCHECK %0d checks, %0d output errors, %0d input rules broken", checks, failures, rule_breaks);
     $display("XCHECK %0d first blocks out, %0d latency checks, %0d reads checked, %0d accesses timed (%0d to %0d reg_clk cycles)",
              first_blocks_out, latency_checks, reads_checked, accesses_timed, access_fastest, access_slowest);
     $display("XCHECK %0d acknowledges, %0d in a core reset, %0d requests raised in a core reset, %0d at a release, %0d withdrawn",
              acks, acks_in_core_reset, requests_in_reset, requests_at_release, withdrawn);
+    $display("XCHECK core reset ended first: %0d reads of dut_late, %0d requests left in the register domain, %0d reg_ack for them",
+             late_reads, held_starts, held_acks);
     if (failures == 0 && rule_breaks == 0 && checks > 0)
       $display("XCHECK PASS");
     else
@@ -666,7 +895,7 @@ module reset_xcheck_tb;
 
   // Watchdog
   initial begin
-    #20000;
+    #30000;
     fail("watchdog");
     $display("XCHECK FAIL");
     $finish;
