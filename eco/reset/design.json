@@ -64,7 +64,7 @@
       "+test=core_resets +seed=7",
       "+test=core_resets +seed=8 +phase=8",
       "+test=reg_resets +seed=9",
-      "+test=reg_resets +seed=10 +phase=11",
+      "+test=reg_resets +seed=10 +phase=11 +core_reset_first",
       "+test=gaps +seed=11",
       "+test=region +seed=12"
     ]
