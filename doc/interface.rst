@@ -120,9 +120,9 @@ All register port signals are sampled at the rising edge of ``reg_clk``.
 
 An access takes at most 12 ``reg_clk`` cycles from acceptance to
 acknowledge while the core is out of reset. While the core is in reset it
-holds its side of the handshake in the acknowledge state, so the port
-accepts no request then, and an access that it holds is acknowledged
-without being carried out.
+holds its side of the handshake in the acknowledge state. The port sees
+that within three ``reg_clk`` cycles and then accepts no request, and an
+access that it holds is acknowledged without being carried out.
 
 4.1 Accesses that meet a reset
 ------------------------------
@@ -140,12 +140,13 @@ it, and a cancelled write could then be carried out twice, which is why
 ==============================================  ===============================================
 Case                                            Outcome
 ==============================================  ===============================================
-Request while the core is in reset              Not accepted until the port sees the core's
+Core reset before the core took the access,     Acknowledged once, not carried out. The read
+the request accepted before the port sees the   data are not defined.
+reset (up to three ``reg_clk`` cycles into it)
+Request while the port sees the core in reset   Not accepted until the port sees the core's
                                                 acknowledge fall, within four ``reg_clk``
                                                 cycles after the core reset ends; then carried
                                                 out once and acknowledged.
-Core reset before the core took the access      Acknowledged once, not carried out. The read
-                                                data are not defined.
 Core reset after the access was carried out,    Acknowledged once. A written value is then
 before the acknowledge                          cleared by the reset.
 Request while the register domain is in reset   Not accepted.
