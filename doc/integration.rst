@@ -409,7 +409,7 @@ a scan shift
 Each reset may be asserted alone. A core reset returns the coefficients
 and registers to their reset values. A register access that it meets
 before the core has taken it is acknowledged without being carried out,
-and a new request waits until the core leaves reset. A register reset clears the register port and cancels
+and a request made later in the reset waits until the core leaves reset. A register reset clears the register port and cancels
 an access still waiting for its acknowledge, without disturbing the core
 or its traffic (design specification, section 6.2, and interface
 specification, section 4.1).
