@@ -1,6 +1,6 @@
-diff -ruN a/tb/thp_tributary_tb.sv c/tb/thp_tributary_tb.sv
+diff -ruN a/tb/thp_tributary_tb.sv b/tb/thp_tributary_tb.sv
 --- a/tb/thp_tributary_tb.sv
-+++ c/tb/thp_tributary_tb.sv
++++ b/tb/thp_tributary_tb.sv
 @@ -78,9 +78,12 @@
    // that resolves one edge late, one core cycle later (+late_release, in
    // percent); the send rule is counted from the nominal time in both cases.
@@ -355,7 +355,35 @@ diff -ruN a/tb/thp_tributary_tb.sv c/tb/thp_tributary_tb.sv
        id = issue(1'b1, ADDR_C1, -20 - 10 * k);
        id = issue_commit(FIXED_BLOCK);
        while (core_low) @(posedge core_clk);
-@@ -2542,6 +2724,7 @@
+@@ -2274,6 +2456,7 @@
+   task automatic test_region();
+     int none   [];
+     int spread [] = '{448, 448, 700, 1000};
++    int words;
+     logic [31:0] data;
+ 
+     expect_register(ADDR_ID, 32'h5448_0101, "region", "ID");
+@@ -2287,8 +2470,18 @@
+     commit_fields(124, 0, none, none);
+     write_register(ADDR_CONTROL, 1);
+     expect_register(ADDR_STATUS, 32'h4, "region", "STATUS with C1 at 124");
++    // A lane whose lagged sample is zero gives no step, so a word can step
++    // C1 by less than four. Single words follow 64 until the model has C1
++    // at 125.
+     push(-1, 1'b1, 64);
+-    expect_register(ADDR_C1, 125, "region", "C1 after 64 steps up from 124");
++    words = 64;
++    while (words < 80 && model.c1_value() < 125) begin
++      push(-1, 1'b1, 1);
++      words++;
++    end
++    $display("INFO C1 at 125 after %0d words", words);
++    check(model.c1_value() == 125, "bench", $sformatf("C1 accumulator %0d after %0d words up", model.c1_acc, words));
++    expect_register(ADDR_C1, 125, "region", "C1 after the steps up from 124");
+     expect_register(ADDR_STATUS, 32'h14, "region", "STATUS with C1 at 125");
+     push(-1, 1'b1, 150);
+     expect_register(ADDR_C1, 125, "region", "C1 held at the edge");
+@@ -2542,6 +2735,7 @@
      void'($value$plusargs("send_edge=%d", send_edge));
      void'($value$plusargs("late_release=%d", late_percent));
      request_in_reset = $test$plusargs("request_in_reset");
@@ -363,7 +391,7 @@ diff -ruN a/tb/thp_tributary_tb.sv c/tb/thp_tributary_tb.sv
      random_state = 32'h2545_F491 ^ (seed * 32'h9E37_79B9);
      if (random_state == 0) random_state = 1;
      $display("INFO test %s, seed %0d, reg_clk phase step %0d", test_name, seed, phase_step);
-@@ -2557,7 +2740,9 @@
+@@ -2557,7 +2751,9 @@
        end
      join_none
  
