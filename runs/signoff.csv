@@ -48,6 +48,23 @@ thp_tributary-eco-r11,symbol_rate_gbd,47.3653
 thp_tributary-eco-r11,synth_cells,124256
 thp_tributary-eco-r11,timed_endpoints,75218
 thp_tributary-eco-r11,wire_length_um,1.32406e+06
+thp_tributary-eco-r111,bench_symbols_per_cycle,32
+thp_tributary-eco-r111,cell_area_um2,22559.1
+thp_tributary-eco-r111,core_area_um2,45853.5
+thp_tributary-eco-r111,die_area_um2,47775.7
+thp_tributary-eco-r111,eco_cells_changed,592
+thp_tributary-eco-r111,eco_symbol_rate_gbd,47.3653
+thp_tributary-eco-r111,excepted_endpoints,1134
+thp_tributary-eco-r111,exceptions,16
+thp_tributary-eco-r111,hold_slack_ns,0.009509
+thp_tributary-eco-r111,max_delays_ns,26.689
+thp_tributary-eco-r111,period_ns,0.6756
+thp_tributary-eco-r111,power_mw,248.025
+thp_tributary-eco-r111,setup_slack_ns,0.005935
+thp_tributary-eco-r111,symbol_rate_gbd,47.3653
+thp_tributary-eco-r111,synth_cells,124628
+thp_tributary-eco-r111,timed_endpoints,75218
+thp_tributary-eco-r111,wire_length_um,1.32409e+06
 thp_tributary-r11,base_symbol_rate_gbd,45.4416
 thp_tributary-r11,bench_symbols_per_cycle,32
 thp_tributary-r11,cell_area_um2,22559
@@ -65,3 +82,20 @@ thp_tributary-r11,symbol_rate_gbd,45.4416
 thp_tributary-r11,synth_cells,124256
 thp_tributary-r11,timed_endpoints,75218
 thp_tributary-r11,wire_length_um,1.32407e+06
+thp_tributary-r111,base_symbol_rate_gbd,45.4416
+thp_tributary-r111,bench_symbols_per_cycle,32
+thp_tributary-r111,cell_area_um2,22559.1
+thp_tributary-r111,core_area_um2,45853.5
+thp_tributary-r111,die_area_um2,47775.7
+thp_tributary-r111,eco_cells_changed,521
+thp_tributary-r111,excepted_endpoints,1134
+thp_tributary-r111,exceptions,16
+thp_tributary-r111,hold_slack_ns,0.009809
+thp_tributary-r111,max_delays_ns,26.7605
+thp_tributary-r111,period_ns,0.7042
+thp_tributary-r111,power_mw,239.207
+thp_tributary-r111,setup_slack_ns,0.018191
+thp_tributary-r111,symbol_rate_gbd,45.4416
+thp_tributary-r111,synth_cells,124628
+thp_tributary-r111,timed_endpoints,75218
+thp_tributary-r111,wire_length_um,1.3241e+06
