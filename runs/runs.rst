@@ -14,34 +14,35 @@ before hold repair. Overflow is the global router's after its last pass.
 Area is the placed standard-cell and macro area. Each run has a record of
 the same name.
 
-===  =============  =======  ===============  =============  =========  ========  ====  ===============
-Run  Stage reached  Taps     WNS (ps)         TNS (ns)       Hold (ps)  Overflow  DRC   Area (um2)
-===  =============  =======  ===============  =============  =========  ========  ====  ===============
-s1   synthesis      8 and 4  -317 (-346)      n/a            n/a        n/a       n/a   29,462 / 21,779
-p1   placement      8        -323.9 (-352.4)  -305 (-421)    -10.3      0         n/a   n/a
-p2   placement      8        -45.1 (-73.6)    -23.0 (-91)    -10.1      0         n/a   n/a
-p3   placement      4        +5.5 (-23.0)     0 (-2.0)       -8.7       0         n/a   25,012
-p4   placement      4        -4.3 (-32.8)     -0.01 (-5.9)   -9.2       0         n/a   24,904
-r1   GDS            4        -13.5 (-42.0)    -0.59 (-28.8)  +1.3       0         0     n/a
-r2   sign-off       4        -6.9             -0.058         met        n/a       pass  n/a
-t1   ECO            4        +0.7 (-27.8)     0 (-24.1)      +10.2      0         0     n/a
-r3   sign-off       4        +1.5 (-27.1)     0 (n/a)        +7.5       0         pass  n/a
-t2   ECO            4        +10.1 (-18.4)    0 (n/a)        +9.7       0         0     n/a
-r4   sign-off       4        +17.3            0              +9.5       0         pass  26,339
-r5   sign-off       4        +17.3            0              +9.5       0         pass  26,339
-e0   ECO rounds     4        +28.8 (+0.3)     0 (0)          +7.9       0         0     n/a
-t3   clock tree     4        -18.8 (-47.3)    -0.42 (-18.1)  n/a        n/a       n/a   n/a
-r6   ECO            4        +23.7 (-4.8)     0 (-0.01)      +10.5      0         0     n/a
-r7   sign-off       4        +31.1 (-2.8)     0 (-0.01)      +9.8       0         pass  26,255
-e1   ECO rounds     4        (+2.1)           (0)            +9.8       0         0     n/a
-v1   release        4        +31.1 (+6.0)     0 (0)          +9.8       0         pass  26,255
-e2   sign-off       4        (+5.9)           (0)            +9.5       0         pass  26,255
-v2   release        4        +31.1 (+5.9)     0 (0)          +9.8       0         pass  26,255
-f1   ECO, 1.1       4        +10.9 (+2.2)     0 (0)          +9.8       0         0     26,255
-f2   model          n/a      n/a              n/a            n/a        n/a       n/a   n/a
-f4   sign-off, 1.1  4        +18.2 (+5.9)     0 (0)          +9.8       0         pass  26,304
-v3   release, 1.1   4        +18.2 (+5.9)     0 (0)          +9.8       0         pass  26,304
-===  =============  =======  ===============  =============  =========  ========  ====  ===============
+===  ===============  =======  ===============  =============  =========  ========  ====  ===============
+Run  Stage reached    Taps     WNS (ps)         TNS (ns)       Hold (ps)  Overflow  DRC   Area (um2)
+===  ===============  =======  ===============  =============  =========  ========  ====  ===============
+s1   synthesis        8 and 4  -317 (-346)      n/a            n/a        n/a       n/a   29,462 / 21,779
+p1   placement        8        -323.9 (-352.4)  -305 (-421)    -10.3      0         n/a   n/a
+p2   placement        8        -45.1 (-73.6)    -23.0 (-91)    -10.1      0         n/a   n/a
+p3   placement        4        +5.5 (-23.0)     0 (-2.0)       -8.7       0         n/a   25,012
+p4   placement        4        -4.3 (-32.8)     -0.01 (-5.9)   -9.2       0         n/a   24,904
+r1   GDS              4        -13.5 (-42.0)    -0.59 (-28.8)  +1.3       0         0     n/a
+r2   sign-off         4        -6.9             -0.058         met        n/a       pass  n/a
+t1   ECO              4        +0.7 (-27.8)     0 (-24.1)      +10.2      0         0     n/a
+r3   sign-off         4        +1.5 (-27.1)     0 (n/a)        +7.5       0         pass  n/a
+t2   ECO              4        +10.1 (-18.4)    0 (n/a)        +9.7       0         0     n/a
+r4   sign-off         4        +17.3            0              +9.5       0         pass  26,339
+r5   sign-off         4        +17.3            0              +9.5       0         pass  26,339
+e0   ECO rounds       4        +28.8 (+0.3)     0 (0)          +7.9       0         0     n/a
+t3   clock tree       4        -18.8 (-47.3)    -0.42 (-18.1)  n/a        n/a       n/a   n/a
+r6   ECO              4        +23.7 (-4.8)     0 (-0.01)      +10.5      0         0     n/a
+r7   sign-off         4        +31.1 (-2.8)     0 (-0.01)      +9.8       0         pass  26,255
+e1   ECO rounds       4        (+2.1)           (0)            +9.8       0         0     n/a
+v1   release          4        +31.1 (+6.0)     0 (0)          +9.8       0         pass  26,255
+e2   sign-off         4        (+5.9)           (0)            +9.5       0         pass  26,255
+v2   release          4        +31.1 (+5.9)     0 (0)          +9.8       0         pass  26,255
+f1   ECO, 1.1         4        +10.9 (+2.2)     0 (0)          +9.8       0         0     26,255
+f2   model            n/a      n/a              n/a            n/a        n/a       n/a   n/a
+f4   sign-off, 1.1    4        +18.2 (+5.9)     0 (0)          +9.8       0         pass  26,304
+v3   release, 1.1     4        +18.2 (+5.9)     0 (0)          +9.8       0         pass  26,304
+g1   sign-off, 1.1.1  4        +18.2 (+5.9)     0 (0)          +9.8       0         pass  26,304
+===  ===============  =======  ===============  =============  =========  ========  ====  ===============
 
 Synthesis slack (s1) is the tool's own figure with ideal clocks and no
 repair, at eight taps. From run t1 on, the RTL has gap blocks and refused
@@ -94,9 +95,16 @@ hold and the area of its cells and macros. Run v3 is the release 1.1 build of
 commit 94622df from an empty build folder, in one command, with the same
 figures, held to those of run f4.
 
+Run g1 is release 1.1.1's edit of one gate on both release 1.1 revisions
+and the whole sign-off of each, in a build folder whose earlier stages
+were current, with the sign-off command's figures as for run f4. The ECO
+revision's function checks were run again in a run of their own once the
+testbench was held to the new reset table.
+
 ``runs/signoff.csv`` holds the main figures of run r7 for the base and of
 run e2 for the ECO revision (runs r5 and e1 before them), and those of run
-f4 for both release 1.1 revisions, as the sign-off command
+f4 for both release 1.1 revisions and of run g1 for both release 1.1.1
+revisions, as the sign-off command
 wrote them with ``--record`` (``make signoff SIGNOFF_FLAGS=--record``);
 its record check holds later runs to them, and run v1 passed it in both
 configurations.
