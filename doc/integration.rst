@@ -618,3 +618,34 @@ and the coefficients on the edge, and a commit of coefficients near the
 edge is made with the adaptation enables in CONTROL cleared. The timing
 models keep the port figures of section 3, because the change lies between
 internal registers.
+
+11 Release 1.1.1
+================
+
+Release 1.1.1 mends the register port's behaviour across a core reset
+(section 6.1, and design specification, section 6.2). It is one gate added
+to each routed 1.1 revision, and ``make views_r111`` writes its views to
+``build/reset_base/views/`` and ``build/reset_eco/views/``, with REV
+``r111_base`` or ``r111_eco``. The table gives what changes against
+release 1.1 in both revisions.
+
+===============================  ================================================
+Item                             Release 1.1.1 against release 1.1
+===============================  ================================================
+Ports, pins, outline, abstract   unchanged
+Clock tree and its sinks         unchanged (sign-off's ``frozen`` check)
+Registers, clock gates and ID    unchanged; ID reads 0x5448_0101 in both
+Register port across a core      an access that the core had not taken is
+reset                            acknowledged without being carried out, and
+                                 no request is accepted while the port sees
+                                 the core in reset (interface specification,
+                                 section 4.1)
+Power-up and scan shift          both resets in either order leave every
+                                 register at its reset value
+Layout                           one OR gate added by the acknowledge register,
+                                 nothing moved or resized (run g1)
+===============================  ================================================
+
+Sign-off's figures of run g1 are those of release 1.1 within 0.2 mW and
+0.01% of drop (section 10), and the worst paths are the same. ID does not
+tell release 1.1.1 from release 1.1.
