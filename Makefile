@@ -946,13 +946,13 @@ derate_r111_eco: $(RESET)_eco/final/$(DESIGN).odb
 
 .PHONY: scan_sim_reset_base scan_sim_reset_eco views_r111_base views_r111_eco
 
-# Release 1.1.1's views: each revision's checked, the two compared, and
-# each compared with its release 1.1 revision, whose abstract and pin list
-# it must equal
-views_r111: $(foreach revision,base eco r11_base r11_eco r111_base r111_eco,$(call view_files,$(revision))) \
+# Release 1.1.1's views and release 1.1's: each revision's checked, the
+# two 1.1.1 revisions compared, and each compared with its release 1.1
+# revision, whose abstract and pin list it must equal
+views_r111: $(foreach revision,r11_base r11_eco r111_base r111_eco,$(call view_files,$(revision))) \
     scripts/check_views.tcl scripts/compare_views.py
 	status=0; \
-	$(foreach revision,r111_base r111_eco,$(foreach mode,$(VIEW_MODES),\
+	$(foreach revision,r11_base r11_eco r111_base r111_eco,$(foreach mode,$(VIEW_MODES),\
 	    $(call view_env,$(revision)) VIEW_MODE=$(mode) $(LAYOUT) scripts/check_views.tcl 2>&1 \
 	    | tee $(VIEW_WORK_$(revision))/check_$(mode).log || status=1;)) \
 	python3 scripts/compare_views.py --base $(VIEW_WORK_r111_base) --eco $(VIEW_WORK_r111_eco) \
