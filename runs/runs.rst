@@ -42,6 +42,7 @@ f2   model            n/a      n/a              n/a            n/a        n/a   
 f4   sign-off, 1.1    4        +18.2 (+5.9)     0 (0)          +9.8       0         pass  26,304
 v3   release, 1.1     4        +18.2 (+5.9)     0 (0)          +9.8       0         pass  26,304
 g1   sign-off, 1.1.1  4        +18.2 (+5.9)     0 (0)          +9.8       0         pass  26,304
+v4   release, 1.1.1   4        +18.2 (+5.9)     0 (0)          +9.8       0         pass  26,304
 ===  ===============  =======  ===============  =============  =========  ========  ====  ===============
 
 Synthesis slack (s1) is the tool's own figure with ideal clocks and no
@@ -100,6 +101,8 @@ and the whole sign-off of each, in a build folder whose earlier stages
 were current, with the sign-off command's figures as for run f4. The ECO
 revision's function checks were run again in a run of their own once the
 testbench was held to the new reset table.
+Run v4 is release 1.1.1 signed off with the release bars in run g1's
+build folder, with the same figures, held to those of run g1.
 
 ``runs/signoff.csv`` holds the main figures of run r7 for the base and of
 run e2 for the ECO revision (runs r5 and e1 before them), and those of run
