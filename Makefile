@@ -964,6 +964,51 @@ views_r111: $(foreach revision,r11_base r11_eco r111_base r111_eco,$(call view_f
 	    && echo "views: $(DESIGN)$(file) of r111_$(revision) equals release 1.1's" || status=1;)) \
 	exit $$status
 
+# ------------------------------------------------------------------------------
+# Release 1.1.2: read data of an access that meets a core reset
+# ------------------------------------------------------------------------------
+
+.PHONY: read_sources read_model read_bench read_synth equiv_read_synth read_logic read_base read_eco \
+    equiv_read_base equiv_read_eco signoff_r112_base signoff_r112_eco signoff_r111 views_r112 xcheck_r112
+
+# Release 1.1.2's RTL, model and testbench are release 1.1.1's with the
+# patches of eco/reset_read applied on top, in a copy of their own.
+READ         := build/reset_read
+READ_SRC     := $(READ)/src
+READ_DESIGN  := eco/reset_read/design.json
+READ_PATCHES := $(sort $(wildcard eco/reset_read/*.patch))
+
+$(READ_SRC)/inputs.sha: $(REGION_COPIED) $(REGION_PATCHES) $(RESET_PATCHES) $(READ_PATCHES) FORCE
+	$(call stamp,$(REGION_TREES))
+
+$(READ_SRC)/applied: $(READ_SRC)/inputs.sha
+	rm -rf $(READ_SRC)/rtl $(READ_SRC)/model $(READ_SRC)/tb $(READ_SRC)/tests
+	tar -cf - $(REGION_COPIED) | tar -xf - -C $(READ_SRC)
+	$(foreach patch,$(REGION_PATCHES) $(RESET_PATCHES) $(READ_PATCHES),patch -d $(READ_SRC) -p1 --no-backup-if-mismatch < $(patch) && ) true
+	cp $< $@
+
+read_sources: $(READ_SRC)/applied
+
+read_design = $(shell python3 -c "import json; d = json.load(open('$(READ_DESIGN)')); print(' '.join($(1)))")
+
+READ_RTL   = $(call read_design,d['files'])
+READ_BENCH = $(call read_design,d['bench']['files'])
+READ_RUNS  = $(call read_design,['|'.join(run.split()) for run in d['bench']['plusargs']])
+
+read_model: $(READ_SRC)/applied
+	cd $(READ_SRC)/model && python3 -m pytest -q -p no:cacheprovider
+
+xcheck_r112: $(READ_SRC)/applied
+	$(MAKE) --no-print-directory xcheck XCHECK_RTL="$(READ_RTL)" XCHECK_ID=54480101
+
+# Every run of the patched bench on the patched RTL, or the runs that
+# READ_ONLY names (+test=NAME). READ_BENCH_RTL=old runs the bench on
+# release 1.1.1's RTL, to see a new test fail there.
+READ_BENCH_RTL ?= new
+read_bench: $(READ_SRC)/applied $(RESET_SRC)/applied $(CELL_MODELS)/files.f
+	@mkdir -p $(READ)/bench
+	$(foreach run,$(if $(READ_ONLY),$(filter $(foreach name,$(READ_ONLY),+test=$(name)|%),$(READ_RUNS)),$(READ_RUNS)),$(call SIMULATE,$(BENCH_TOP),$(call SIMULATE_LIST,$(CELL_MODELS)/files.f) $(MACRO_MODELS) $(if $(filter old,$(READ_BENCH_RTL)),$(RESET_RTL),$(READ_RTL)) $(READ_BENCH),$(subst |, ,$(run))) 2>&1 | tee $(READ)/bench/run.log && grep -q '^BENCH PASS' $(READ)/bench/run.log && ) true
+
 # Release 1.1.1: both revisions, one whole run after the other, then the
 # views. From a clean checkout this builds release 1.0.1's and 1.1's
 # layouts on the way. Every part runs even after one fails.
