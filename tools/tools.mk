@@ -13,6 +13,7 @@ THREADS ?= 4
 
 SYNTH         = gatesyn tools/synth.tcl
 SYNTH_REGION  = gatesyn tools/synth_region.tcl
+SYNTH_READ    = gatesyn tools/synth_read.tcl
 SYNTH_VERSION = gatesyn --version
 
 # ------------------------------------------------------------------------------
