@@ -66,7 +66,8 @@
       "+test=reg_resets +seed=9",
       "+test=reg_resets +seed=10 +phase=11 +core_reset_first",
       "+test=gaps +seed=11",
-      "+test=region +seed=12"
+      "+test=region +seed=12",
+      "+test=reset_reads +seed=13"
     ]
   },
   "spec": "doc/plan.rst",
