@@ -301,8 +301,8 @@ FINAL      := $(FLOW)/final/$(DESIGN)
 $(FINAL).gds $(FINAL).v $(FINAL).def: $(FINAL).odb
 $(ECO_FINAL)/$(DESIGN).gds: $(ECO_FINAL)/$(DESIGN).odb
 
-# Views of each revision, two for each of releases 1.0.1, 1.1 and 1.1.1
-VIEW_REVISIONS := base eco r11_base r11_eco r111_base r111_eco
+# Views of each revision, two for each of releases 1.0.1, 1.1, 1.1.1 and 1.1.2
+VIEW_REVISIONS := base eco r11_base r11_eco r111_base r111_eco r112_base r112_eco
 VIEW_MODES     := func shift
 VIEW_CORNERS   := ss ff
 
@@ -336,6 +336,20 @@ VIEW_WORK_r111_eco      := build/reset_eco/views_work
 VIEW_PERIOD_r111_eco    := $(ECO_PERIOD)
 VIEW_SETTINGS_r111_eco  := CORE_CLK_PERIOD=$(ECO_PERIOD)
 
+VIEW_FINAL_r112_base    := build/reset_read_base/final
+VIEW_OUT_r112_base      := build/reset_read_base/views
+VIEW_WORK_r112_base     := build/reset_read_base/views_work
+VIEW_PERIOD_r112_base   := $(BASE_PERIOD)
+VIEW_SETTINGS_r112_base := VIEW_EXTRA_SDC=func:constraints/reset_read.sdc
+VIEW_INPUTS_r112_base   := constraints/reset_read.sdc
+
+VIEW_FINAL_r112_eco     := build/reset_read_eco/final
+VIEW_OUT_r112_eco       := build/reset_read_eco/views
+VIEW_WORK_r112_eco      := build/reset_read_eco/views_work
+VIEW_PERIOD_r112_eco    := $(ECO_PERIOD)
+VIEW_SETTINGS_r112_eco  := CORE_CLK_PERIOD=$(ECO_PERIOD) VIEW_EXTRA_SDC=func:constraints/reset_read.sdc
+VIEW_INPUTS_r112_eco    := constraints/reset_read.sdc
+
 VIEW_FINAL_r11_eco     := build/region_eco/final
 VIEW_OUT_r11_eco       := build/region_eco/views
 VIEW_WORK_r11_eco      := build/region_eco/views_work
@@ -366,7 +380,7 @@ $(VIEW_OUT_$(1))/$(DESIGN).lef: $(VIEW_WORK_$(1))/layout/inputs.sha
 $(addprefix $(VIEW_OUT_$(1))/$(DESIGN),.gds .v _physical.v _pins.txt $(VIEW_CORNERS:%=_%.spef)): $(VIEW_OUT_$(1))/$(DESIGN).lef
 
 $(VIEW_MODES:%=$(VIEW_WORK_$(1))/sdc_%/inputs.sha): $(VIEW_WORK_$(1))/sdc_%/inputs.sha: \
-    $(VIEW_WORK_$(1))/layout/inputs.sha $(VIEW_CORNERS:%=$(VIEW_OUT_$(1))/$(DESIGN)_%.spef) constraints/%.sdc FORCE
+    $(VIEW_WORK_$(1))/layout/inputs.sha $(VIEW_CORNERS:%=$(VIEW_OUT_$(1))/$(DESIGN)_%.spef) constraints/%.sdc $(VIEW_INPUTS_$(1)) FORCE
 	$$(call stamp,$(LIB_VTS) $(VIEW_SETTINGS_$(1)))
 
 $(VIEW_MODES:%=$(VIEW_OUT_$(1))/$(DESIGN)_%.sdc): $(VIEW_OUT_$(1))/$(DESIGN)_%.sdc: $(VIEW_WORK_$(1))/sdc_%/inputs.sha
@@ -375,7 +389,8 @@ endef
 
 # $(call view_model_rules,REVISION,MODE,CORNER)
 define view_model_rules
-$(VIEW_WORK_$(1))/model_$(2)_$(3)/inputs.sha: $(VIEW_WORK_$(1))/layout/inputs.sha $(VIEW_OUT_$(1))/$(DESIGN)_$(3).spef constraints/$(2).sdc FORCE
+$(VIEW_WORK_$(1))/model_$(2)_$(3)/inputs.sha: $(VIEW_WORK_$(1))/layout/inputs.sha $(VIEW_OUT_$(1))/$(DESIGN)_$(3).spef constraints/$(2).sdc \
+    $(VIEW_INPUTS_$(1)) FORCE
 	$$(call stamp,$(LIB_VTS) $(VIEW_SETTINGS_$(1)))
 
 $(VIEW_OUT_$(1))/$(DESIGN)_$(1)_$(2)_$(3).lib: $(VIEW_WORK_$(1))/model_$(2)_$(3)/inputs.sha
@@ -1009,13 +1024,160 @@ read_bench: $(READ_SRC)/applied $(RESET_SRC)/applied $(CELL_MODELS)/files.f
 	@mkdir -p $(READ)/bench
 	$(foreach run,$(if $(READ_ONLY),$(filter $(foreach name,$(READ_ONLY),+test=$(name)|%),$(READ_RUNS)),$(READ_RUNS)),$(call SIMULATE,$(BENCH_TOP),$(call SIMULATE_LIST,$(CELL_MODELS)/files.f) $(MACRO_MODELS) $(if $(filter old,$(READ_BENCH_RTL)),$(RESET_RTL),$(READ_RTL)) $(READ_BENCH),$(subst |, ,$(run))) 2>&1 | tee $(READ)/bench/run.log && grep -q '^BENCH PASS' $(READ)/bench/run.log && ) true
 
+# The patched RTL built with release 1.0.1's operator choices, as release
+# 1.1's was, for sign-off's equivalence check
+$(READ)/synth/inputs.sha: $(READ_SRC)/applied $(READ_DESIGN) $(REGION)/synth101/choices.txt tools/synth.tcl constraints/func.sdc FORCE
+	$(call stamp,$(FLOW_SETTINGS))
+
+$(READ)/synth/$(DESIGN).v: $(READ)/synth/inputs.sha
+	DESIGN_JSON=$(READ_DESIGN) SYNTH_OUT=$(@D) SYNTH_LIKE=$(REGION)/synth101/choices.txt SYNTH_PERIOD=$(REPAIR_PERIOD) \
+	    SYNTH_MACRO_DERATE=$(MACRO_LATE_DERATE) THREADS=$(THREADS) $(SYNTH) 2>&1 | tee $(@D)/synth.log
+
+read_synth: $(READ)/synth/$(DESIGN).v
+
+equiv_read_synth: $(READ)/synth/$(DESIGN).v
+	$(call PROVE,$(READ),synth/equiv.yaml) 2>&1 | tee $(abspath $(READ))/synth/equiv.log
+
+# The reset read logic alone, with the frozen netlist's polarity at its
+# ports
+READ_LOGIC := $(READ)/logic/thp_reset_read_netlist.v
+
+$(READ)/logic/inputs.sha: eco/reset_read/thp_reset_read_netlist.v tools/synth_read.tcl constraints/reset_read_logic.sdc FORCE
+	$(call stamp,)
+
+$(READ_LOGIC): $(READ)/logic/inputs.sha
+	READ_SOURCES=eco/reset_read/thp_reset_read_netlist.v READ_SDC=constraints/reset_read_logic.sdc \
+	    READ_OUT=$(@D) $(SYNTH_READ) 2>&1 | tee $(@D)/synth.log
+
+read_logic: $(READ_LOGIC)
+
+# Each revision of release 1.1.1 gets the same edit on its final database,
+# at its own period, timed with the release's added exception.
+READ_REVISIONS    := base eco
+READ_FROM_base    := $(RESET)_base/final
+READ_FROM_eco     := $(RESET)_eco/final
+READ_START_base   := $(FLOW)/final
+READ_START_eco    := $(ECO_FINAL)
+READ_PERIOD_base  := $(BASE_PERIOD)
+READ_PERIOD_eco   := $(ECO_PERIOD)
+READ_DISPLACEMENT := 10
+READ_SDC_FILES    := constraints/func.sdc constraints/reset_read.sdc
+
+# $(call read_rules,REVISION)
+define read_rules
+$(READ)_$(1)/edit/inputs.sha: $(READ_FROM_$(1))/$(DESIGN).odb $(READ_LOGIC) eco/reset_read.tcl scripts/merge_gds.py \
+    constraints/reset_read.sdc $(LAYOUT_COMMON) FORCE
+	$$(call stamp,$(READ_PERIOD_$(1)) $(READ_DISPLACEMENT) $(MACRO_LATE_DERATE))
+
+$(READ)_$(1)/edit/$(DESIGN).odb: $(READ)_$(1)/edit/inputs.sha
+	@rm -f $$@
+	CORE_CLK_PERIOD=$(READ_PERIOD_$(1)) MACRO_LATE_DERATE=$(MACRO_LATE_DERATE) SDC_FILES="$(READ_SDC_FILES)" \
+	    READ_INPUT=$(READ_FROM_$(1))/$(DESIGN).odb READ_NETLIST=$(READ_LOGIC) READ_OUT=$$(@D) \
+	    READ_DISPLACEMENT=$(READ_DISPLACEMENT) $(LAYOUT) eco/reset_read.tcl 2>&1 | tee $$(@D)/edit.log
+
+$(READ)_$(1)/edit/$(DESIGN).def $(READ)_$(1)/edit/$(DESIGN).v $(READ)_$(1)/edit/$(DESIGN).gds: $(READ)_$(1)/edit/$(DESIGN).odb
+
+$(addprefix $(READ)_$(1)/final/$(DESIGN),.odb .def .v .gds): $(READ)_$(1)/final/%: $(READ)_$(1)/edit/%
+	@mkdir -p $$(@D)
+	ln -f $$< $$@
+
+# Changes are counted against release 1.0.1's revision, as the frozen
+# check counts them.
+$(READ)_$(1)/final/changes.rpt: $(READ)_$(1)/final/$(DESIGN).def $(READ_START_$(1))/$(DESIGN).def scripts/eco_changes.py
+	python3 scripts/eco_changes.py --base $(READ_START_$(1))/$(DESIGN).def --eco $$< --limit $(ECO_CHANGE_SHARE) --report $$@.new
+	mv -f $$@.new $$@
+
+read_$(1): $(addprefix $(READ)_$(1)/final/$(DESIGN),.odb .def .v .gds) $(READ)_$(1)/final/changes.rpt
+	python3 scripts/slvt_share.py $(READ)_$(1)/final/$(DESIGN).def --limit $(ECO_SLVT_SHARE)
+
+# The revision's final netlist against release 1.1.2's synthesized netlist,
+# by the sign-off command's own proof; equiv_read_synth proves that netlist
+# against the RTL.
+equiv_read_$(1): $(READ)_$(1)/final/$(DESIGN).v $(READ)/synth/$(DESIGN).v
+	$(SIGNOFF_ENV) signoff run $(SIGNOFF_R112_$(1)) --only equiv -j $(SIGNOFF_JOBS) --out build/signoff_r112_$(1)_equiv
+
+$(READ)_$(1)/final/scan_chains.tsv: $(READ)_$(1)/final/$(DESIGN).odb flow/scan_trace.tcl
+	SCAN_DB=$$< SCAN_CHAINS=$$@ $(LAYOUT) flow/scan_trace.tcl 2>&1 | tee $$(@D)/scan_trace.log
+
+scan_sim_read_$(1): $(READ)_$(1)/final/scan_chains.tsv $(READ)_$(1)/final/$(DESIGN).v
+	python3 scripts/scan_shift.py --chains $$< --netlist $(READ)_$(1)/final/$(DESIGN).v --out $(READ)_$(1)/scan_sim
+	$(call SIMULATE,scan_shift_tb,$(call SIMULATE_LIST,$(READ)_$(1)/scan_sim/files.f),) 2>&1 | tee $(READ)_$(1)/scan_sim/sim.log
+	grep -q 'scan shift: every chain passed' $(READ)_$(1)/scan_sim/sim.log
+
+views_r112_$(1): $(call view_files,r112_$(1)) scripts/check_views.tcl
+	status=0; \
+	$(foreach mode,$(VIEW_MODES),\
+	    $(call view_env,r112_$(1)) VIEW_MODE=$(mode) $(LAYOUT) scripts/check_views.tcl 2>&1 \
+	    | tee $(VIEW_WORK_r112_$(1))/check_$(mode).log || status=1;) \
+	exit $$$$status
+
+# The whole sign-off of the revision's configuration, then the proof of the
+# synthesized netlist against the RTL, the limits that sign-off does not
+# judge, the four-state reset check on release 1.1.2's RTL, the scan shift
+# and the register files' derates, each run even after one fails
+signoff_r112_$(1): SIGNOFF_SUMMARY = build/signoff_r112_$(1).summary
+signoff_r112_$(1): read_$(1) views_r112_$(1) $(READ)/synth/$(DESIGN).v
+	@rm -f $$(SIGNOFF_SUMMARY)
+	$$(call signoff_step,sign-off run,$(SIGNOFF_ENV) signoff run $(SIGNOFF_R112_$(1)) -j $(SIGNOFF_JOBS) \
+	    --out build/signoff_r112_$(1) $$(SIGNOFF_FLAGS) 2>&1 | tee build/signoff_r112_$(1).log)
+	@verdict=$$$$(grep -h '^SIGNOFF ' build/signoff_r112_$(1).log | tail -n 1); echo "      $$$${verdict:-no verdict}" >> $$(SIGNOFF_SUMMARY)
+	$$(call signoff_step,proof of release 1.1.2's synthesis against its RTL,$(MAKE) --no-print-directory equiv_read_synth)
+	$$(call signoff_step,SLVT share,python3 scripts/slvt_share.py $(READ)_$(1)/final/$(DESIGN).def --limit $(ECO_SLVT_SHARE))
+	$$(call signoff_step,instances changed,python3 scripts/eco_changes.py --base $(READ_START_$(1))/$(DESIGN).def \
+	    --eco $(READ)_$(1)/final/$(DESIGN).def --limit $(ECO_CHANGE_SHARE))
+	$$(call signoff_step,four-state reset check on release 1.1.2's RTL,$(MAKE) --no-print-directory xcheck_r112)
+	$$(call signoff_step,scan shift on the final netlist,$(MAKE) --no-print-directory scan_sim_read_$(1))
+	$$(call signoff_step,register file derates,$(MAKE) --no-print-directory derate_r112_$(1))
+	@echo; cat $$(SIGNOFF_SUMMARY)
+	@! grep -q '^FAIL' $$(SIGNOFF_SUMMARY)
+endef
+SIGNOFF_R112_base := signoff/thp_tributary_r112.toml
+SIGNOFF_R112_eco  := signoff/thp_tributary_eco_r112.toml
+$(foreach revision,$(READ_REVISIONS),$(eval $(call read_rules,$(revision))))
+
+.PHONY: scan_sim_read_base scan_sim_read_eco views_r112_base views_r112_eco derate_r112_base derate_r112_eco
+
+derate_r112_base: $(READ)_base/final/$(DESIGN).odb
+	$(call macro_derate,$<,$(READ_PERIOD_base),$(READ)_base/derate)
+
+derate_r112_eco: $(READ)_eco/final/$(DESIGN).odb
+	$(call macro_derate,$<,$(READ_PERIOD_eco),$(READ)_eco/derate)
+
+# Release 1.1.2's views and release 1.1.1's: each revision's checked, the
+# two 1.1.2 revisions compared, and each compared with its release 1.1.1
+# revision, whose abstract and pin list it must equal
+views_r112: $(foreach revision,r111_base r111_eco r112_base r112_eco,$(call view_files,$(revision))) \
+    scripts/check_views.tcl scripts/compare_views.py
+	status=0; \
+	$(foreach revision,r111_base r111_eco r112_base r112_eco,$(foreach mode,$(VIEW_MODES),\
+	    $(call view_env,$(revision)) VIEW_MODE=$(mode) $(LAYOUT) scripts/check_views.tcl 2>&1 \
+	    | tee $(VIEW_WORK_$(revision))/check_$(mode).log || status=1;)) \
+	python3 scripts/compare_views.py --base $(VIEW_WORK_r112_base) --eco $(VIEW_WORK_r112_eco) \
+	    --modes $(VIEW_MODES) 2>&1 | tee $(VIEW_WORK_r112_eco)/compare.log || status=1; \
+	$(foreach revision,base eco,\
+	    python3 scripts/compare_views.py --base $(VIEW_WORK_r111_$(revision)) --eco $(VIEW_WORK_r112_$(revision)) \
+	    --modes $(VIEW_MODES) 2>&1 | tee $(VIEW_WORK_r112_$(revision))/compare_r111.log || status=1; \
+	    $(foreach file,.lef _pins.txt,cmp $(VIEW_OUT_r111_$(revision))/$(DESIGN)$(file) $(VIEW_OUT_r112_$(revision))/$(DESIGN)$(file) \
+	    && echo "views: $(DESIGN)$(file) of r112_$(revision) equals release 1.1.1's" || status=1;)) \
+	exit $$status
+
 # Release 1.1.1: both revisions, one whole run after the other, then the
-# views. From a clean checkout this builds release 1.0.1's and 1.1's
-# layouts on the way. Every part runs even after one fails.
-signoff:
+# views
+signoff_r111:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff_r111_eco || status=1; \
 	$(MAKE) --no-print-directory signoff_r111_base || status=1; \
 	$(MAKE) --no-print-directory views_r111 || status=1; \
 	cat build/signoff_r111_eco.summary build/signoff_r111_base.summary; \
+	exit $$status
+
+# Release 1.1.2, the same way. From a clean checkout this builds release
+# 1.0.1's, 1.1's and 1.1.1's layouts on the way. Every part runs even after
+# one fails.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff_r112_eco || status=1; \
+	$(MAKE) --no-print-directory signoff_r112_base || status=1; \
+	$(MAKE) --no-print-directory views_r112 || status=1; \
+	cat build/signoff_r112_eco.summary build/signoff_r112_base.summary; \
 	exit $$status

@@ -134,6 +134,19 @@ if {$step eq "layout"} {
 # Constraints of a mode
 # ==============================================================================
 
+# A release may add files to a mode (VIEW_EXTRA_SDC, entries MODE:FILE),
+# read after the mode's own.
+proc mode_sdc_files {mode} {
+    set files [list constraints/$mode.sdc]
+    if {[info exists ::env(VIEW_EXTRA_SDC)]} {
+        foreach entry $::env(VIEW_EXTRA_SDC) {
+            lassign [split $entry :] entry_mode file
+            if {$entry_mode eq $mode} { lappend files $file }
+        }
+    }
+    return $files
+}
+
 # The port budgets follow the tree's mean arrival, so the SDC is read on
 # extracted parasitics with the tree built and written out resolved.
 if {$step eq "sdc"} {
@@ -142,7 +155,9 @@ if {$step eq "sdc"} {
         read_spef -corner $corner $views/${name}_$corner.spef
     }
     set ::clock_tree_built 1
-    read_sdc constraints/$mode.sdc
+    foreach sdc [mode_sdc_files $mode] {
+        read_sdc $sdc
+    }
     set_propagated_clock [all_clocks]
     write_sdc $views/${name}_$mode.sdc
 }
@@ -158,9 +173,12 @@ if {$step eq "model"} {
     set corner [lindex $corners 0]
     read_spef $views/${name}_$corner.spef
 
-    set channel [open constraints/$mode.sdc]
-    set lines [split [read $channel] \n]
-    close $channel
+    set lines {}
+    foreach sdc [mode_sdc_files $mode] {
+        set channel [open $sdc]
+        lappend lines {*}[split [read $channel] \n]
+        close $channel
+    }
     set kept {}
     foreach line $lines {
         if {[regexp {^\s*set_driving_cell\M} $line]} {

@@ -65,9 +65,8 @@
       "+test=core_resets +seed=8 +phase=8",
       "+test=reg_resets +seed=9",
       "+test=reg_resets +seed=10 +phase=11 +core_reset_first",
-      "+test=gaps +seed=11",
-      "+test=region +seed=12",
-      "+test=reset_reads +seed=13"
+      "+test=reset_reads +seed=11 +then=gaps",
+      "+test=region +seed=12"
     ]
   },
   "spec": "doc/plan.rst",
