@@ -402,16 +402,21 @@ Rule                                      Requirement                      Refer
 ``sym_valid`` after ``core_rst_n`` rises  low at the first four rising     interface specification, 5
                                           edges of ``core_clk``
 ``reg_req`` while ``reg_rst_n`` is low    low                              interface specification, 4
+``reg_clk`` period                        at least five ``core_clk``       interface specification, 4
+                                          periods
 Functional use after power-up and after   both resets, in either order     design specification, 6.4
 a scan shift
 ========================================  ===============================  ================================
 
-Each reset may be asserted alone. A core reset returns the coefficients
-and registers to their reset values. A register access that it meets
-before the core has taken it is acknowledged without being carried out,
-and a request made later in the reset waits until the core leaves reset. A register reset clears the register port and cancels
-an access still waiting for its acknowledge, without disturbing the core
-or its traffic (design specification, section 6.2, and interface
+Each reset may be asserted alone. A core reset returns the coefficients and
+registers to their reset values. A register access that it meets before the
+core has taken it is acknowledged without being carried out, with the reset
+value of its register as read data (zero for a write), and a request made
+later in the reset waits until the core leaves reset. This holds while the
+``reg_clk`` period is at least five ``core_clk`` periods, which the rated
+clocks give. A register reset clears the register port and cancels an
+access still waiting for its acknowledge, without disturbing the core or
+its traffic (design specification, section 6.2, and interface
 specification, section 4.1).
 
 The four instances count blocks from the first block after a core reset

@@ -122,7 +122,10 @@ An access takes at most 12 ``reg_clk`` cycles from acceptance to
 acknowledge while the core is out of reset. While the core is in reset it
 holds its side of the handshake in the acknowledge state. The port sees
 that within three ``reg_clk`` cycles and then accepts no request, and an
-access that it holds is acknowledged without being carried out.
+access that it holds is acknowledged without being carried out, with the
+reset value of its register as read data. This needs the ``reg_clk``
+period to be at least five ``core_clk`` periods, which the rated clocks
+give (5.68 at 704.2 ps).
 
 4.1 Accesses that meet a reset
 ------------------------------
@@ -140,15 +143,16 @@ it, and a cancelled write could then be carried out twice, which is why
 ==============================================  ===============================================
 Case                                            Outcome
 ==============================================  ===============================================
-Core reset before the core took the access,     Acknowledged once, not carried out. The read
-the request accepted before the port sees the   data are not defined.
-reset (up to three ``reg_clk`` cycles into it)
+Core reset before the core took the access,     Acknowledged once, not carried out. A read
+the request accepted before the port sees the   returns the register's reset value and a
+reset (up to three ``reg_clk`` cycles into it)  write returns zero.
 Request while the port sees the core in reset   Not accepted until the port sees the core's
                                                 acknowledge fall, within four ``reg_clk``
                                                 cycles after the core reset ends; then carried
                                                 out once and acknowledged.
-Core reset after the access was carried out,    Acknowledged once. A written value is then
-before the acknowledge                          cleared by the reset.
+Core reset after the access was carried out,    Acknowledged once, with the read data as
+before the acknowledge                          carried out. A written value is then cleared
+                                                by the reset.
 Request while the register domain is in reset   Not accepted.
 Register reset acting before the acknowledge    Cancelled: no ``reg_ack``. The access is carried
                                                 out once or not at all, depending on whether the

@@ -365,7 +365,18 @@ falls, so the core takes no access from the start of the reset until the
 request has fallen. The register side sees the acknowledge within three
 ``reg_clk`` periods, finishes a held access with one ``reg_ack`` without it
 being carried out, and drops its request at the next edge, which the core
-sees within three cycles. This round trip takes at most 28 cycles at 675.6
+sees within three cycles. In every cycle of the reset in which the core
+does not see a request with its acknowledge high, it loads the port's read
+data with the reset value of the held address (zero for a write), so that
+such an access returns the reset value of its register. The data of an
+access carried out before the reset are kept while its request is seen.
+The held address is bounded to one core period less 50 ps into the read
+data registers, so that it has settled when the request's synchronizer
+stops the loads. The port samples the read data one ``reg_clk`` period
+after it accepted the access at the earliest, and the last load comes at
+most four core periods after the acceptance, with one more to the port's
+register, so the ``reg_clk`` period must be at least five ``core_clk``
+periods (5.68 at 4.0 ns and 704.2 ps). This round trip takes at most 28 cycles at 675.6
 ps (16 ns of ``reg_clk`` and four core cycles) and runs beside the first
 two, so 48 cycles leave 14 in hand. A request that power-up or a scan shift
 leaves in the register domain is finished the same way, so both resets, in

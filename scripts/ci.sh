@@ -34,12 +34,12 @@ step model python3 -m pytest -q model
 # Function checks of the sign-off command
 step function signoff run signoff/thp_tributary.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" --out "$OUT/signoff_function"
 
-# Release 1.1.1's model and function checks, on the patched copy
-step model_r111 make reset_model
-step function_r111 signoff run signoff/thp_tributary_r111.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" --out "$OUT/signoff_function_r111"
+# Release 1.1.2's model and function checks, on the patched copy
+step model_r112 make read_model
+step function_r112 signoff run signoff/thp_tributary_r112.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" --out "$OUT/signoff_function_r112"
 
-# Four-state reset check on release 1.1.1's RTL
-step xcheck make xcheck_r111
+# Four-state reset check on release 1.1.2's RTL
+step xcheck make xcheck_r112
 
 # Clock gate rules at every clock gate cell
 step gatecheck make gatecheck
