@@ -484,3 +484,53 @@ the failing cases below.
      - minor
      - The compares are sized and the unused bit is gone.
      - Lint of the patched RTL with every warning on.
+
+6 Review of release 1.1.2
+=========================
+
+The change of release 1.1.2, the reset read data of the register port
+(interface specification, section 4.1, and design specification, section
+6.2), was reviewed before its layouts were signed off, by a reviewer who
+had only the change (the RTL before and after it, the added timing
+exception and the specification's text). The reviewer worked the request
+at every position against the first core edge of the reset, an access
+carried out before the reset, a reset that ends with a request in flight,
+a second core reset soon after the first, back-to-back requests, the
+register reset, early and late synchronizer outcomes and every register
+whose reset value is not zero, and found no wrong data, hang, double or
+missing acknowledge, or register changed by an access that the master
+did not make. A randomized simulation of the port in a scratch
+testbench, with a delay on each crossing up to its bound and a window of
+metastability at each synchronizer, gave no error in 310,929 accesses and
+98,662 core resets at both core periods, and the same checker found the
+stale data of release 1.1.1. That testbench is not part of the project.
+The table gives the two findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - The register table gives no ID for release 1.1.2, and ID reads
+       0x5448_0101 in releases 1.1, 1.1.1 and 1.1.2, so software cannot
+       tell whether the reset read data are defined.
+     - minor
+     - The table names release 1.1.2. ID is not stepped, because the
+       release mends the read data only; listed as an open item.
+     - README, open items.
+   * - Q2
+     - Design specification 6.2 said that the core loads the reset value
+       in every cycle of the reset without a request seen under a high
+       acknowledge, which would overwrite the data of an access strobed
+       in the last cycle before the reset, read in the reset's first
+       cycle. The RTL gives that read priority.
+     - minor
+     - The section now says that the load gives way to a read of an access
+       taken before the reset.
+     - Testbench run ``test=reset_reads`` (reads acknowledged before and in
+       the reset return the value before it).

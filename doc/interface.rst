@@ -77,7 +77,7 @@ the tap number, 0 to TAPS - 1.
 =============  ============  ======  ============================================================
 Address        Name          Access  Content
 =============  ============  ======  ============================================================
-0x0000         ID            RO      0x5448_0001 in release 1.0.1, 0x5448_0101 in releases 1.1 and 1.1.1
+0x0000         ID            RO      0x5448_0001 in release 1.0.1, 0x5448_0101 in releases 1.1 to 1.1.2
 0x0001         CONTROL       RW      bit 0: adapt C1 and C2; bit 8 + t: adapt R_t
 0x0002         ERR_DELAY     RW      bits 3:0: error latency E = 8 + value core cycles
 0x0003         STATUS        RW1C    bit 0: late commit (write 1 to clear); bit 1: commit armed

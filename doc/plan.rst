@@ -366,10 +366,11 @@ request has fallen. The register side sees the acknowledge within three
 ``reg_clk`` periods, finishes a held access with one ``reg_ack`` without it
 being carried out, and drops its request at the next edge, which the core
 sees within three cycles. In every cycle of the reset in which the core
-does not see a request with its acknowledge high, it loads the port's read
-data with the reset value of the held address (zero for a write), so that
-such an access returns the reset value of its register. The data of an
-access carried out before the reset are kept while its request is seen.
+neither reads an access taken before the reset nor sees a request with
+its acknowledge high, it loads the port's read data with the reset value
+of the held address (zero for a write), so that an access it had not taken
+returns the reset value of its register. The data of an access carried out
+before the reset are kept while its request is seen.
 The held address is bounded to one core period less 50 ps into the read
 data registers, so that it has settled when the request's synchronizer
 stops the loads. The port samples the read data one ``reg_clk`` period
