@@ -532,5 +532,6 @@ The table gives the two findings.
      - minor
      - The section now says that the load gives way to a read of an access
        taken before the reset.
-     - Testbench run ``test=reset_reads`` (reads acknowledged before and in
-       the reset return the value before it).
+     - Only the review's scratch simulation. The bench's ``reset_reads``
+       test accepts either value for a read acknowledged in the reset
+       (README, open items).
