@@ -654,3 +654,40 @@ Layout                           one OR gate added by the acknowledge register,
 Sign-off's figures of run g1 are those of release 1.1 within 0.2 mW and
 0.01% of drop (section 10), and the worst paths are the same. ID does not
 tell release 1.1.1 from release 1.1.
+
+12 Release 1.1.2
+================
+
+Release 1.1.2 mends the read data of a register access that meets the
+start of a core reset (section 6.1, and interface specification, section
+4.1). It adds 42 cells in front of the core side's read data registers on
+each routed 1.1.1 revision, and ``make views_r112`` writes its views to
+``build/reset_read_base/views/`` and ``build/reset_read_eco/views/``,
+with REV ``r112_base`` or ``r112_eco``. The table gives what changes
+against release 1.1.1 in both revisions.
+
+===============================  ================================================
+Item                             Release 1.1.2 against release 1.1.1
+===============================  ================================================
+Ports, pins, outline, abstract   unchanged
+Clock tree and its sinks         unchanged (sign-off's ``frozen`` check)
+Registers, clock gates and ID    unchanged; ID reads 0x5448_0101 in both
+Register port across a core      an access that the core had not taken returns
+reset                            its register's reset value (zero for a
+                                 write), where release 1.1.1 returned the data
+                                 of the access before it
+Functional constraints           one exception added inside the block, from
+                                 the held address to the core side's read
+                                 data, in the written SDC of each 1.1.2
+                                 revision
+Clocks                           the ``reg_clk`` period must be at least five
+                                 ``core_clk`` periods (section 6.1)
+Layout                           42 cells added by the register port, nothing
+                                 moved or resized (run h1)
+===============================  ================================================
+
+Sign-off's figures of run h1 are those of release 1.1.1 within 0.01 mW
+and 0.01% of drop (section 11), and the worst paths are the same. The
+held address has 99.1 ps of slack to its bound in the base and 55.1 ps in
+the ECO revision, in the flow's extraction. ID does not tell release
+1.1.2 from release 1.1.1.

@@ -43,6 +43,7 @@ f4   sign-off, 1.1    4        +18.2 (+5.9)     0 (0)          +9.8       0     
 v3   release, 1.1     4        +18.2 (+5.9)     0 (0)          +9.8       0         pass  26,304
 g1   sign-off, 1.1.1  4        +18.2 (+5.9)     0 (0)          +9.8       0         pass  26,304
 v4   release, 1.1.1   4        +18.2 (+5.9)     0 (0)          +9.8       0         pass  26,304
+h1   sign-off, 1.1.2  4        +18.2 (+5.9)     0 (0)          +9.8       0         pass  26,308
 ===  ===============  =======  ===============  =============  =========  ========  ====  ===============
 
 Synthesis slack (s1) is the tool's own figure with ideal clocks and no
@@ -104,10 +105,15 @@ testbench was held to the new reset table.
 Run v4 is release 1.1.1 signed off with the release bars in run g1's
 build folder, with the same figures, held to those of run g1.
 
+Run h1 is release 1.1.2's edit of 42 cells on both release 1.1.1
+revisions and the whole sign-off of each, in a build folder whose earlier
+stages were current, with the sign-off command's figures as for run f4.
+
 ``runs/signoff.csv`` holds the main figures of run r7 for the base and of
 run e2 for the ECO revision (runs r5 and e1 before them), and those of run
-f4 for both release 1.1 revisions and of run g1 for both release 1.1.1
-revisions, as the sign-off command
+f4 for both release 1.1 revisions, of run g1 for both release 1.1.1
+revisions and of run h1 for both release 1.1.2 revisions, as the
+sign-off command
 wrote them with ``--record`` (``make signoff SIGNOFF_FLAGS=--record``);
 its record check holds later runs to them, and run v1 passed it in both
 configurations.

@@ -65,6 +65,23 @@ thp_tributary-eco-r111,symbol_rate_gbd,47.3653
 thp_tributary-eco-r111,synth_cells,124628
 thp_tributary-eco-r111,timed_endpoints,75218
 thp_tributary-eco-r111,wire_length_um,1.32409e+06
+thp_tributary-eco-r112,bench_symbols_per_cycle,32
+thp_tributary-eco-r112,cell_area_um2,22562.9
+thp_tributary-eco-r112,core_area_um2,45853.5
+thp_tributary-eco-r112,die_area_um2,47775.7
+thp_tributary-eco-r112,eco_cells_changed,634
+thp_tributary-eco-r112,eco_symbol_rate_gbd,47.3653
+thp_tributary-eco-r112,excepted_endpoints,1197
+thp_tributary-eco-r112,exceptions,17
+thp_tributary-eco-r112,hold_slack_ns,0.009509
+thp_tributary-eco-r112,max_delays_ns,27.3146
+thp_tributary-eco-r112,period_ns,0.6756
+thp_tributary-eco-r112,power_mw,248.027
+thp_tributary-eco-r112,setup_slack_ns,0.005935
+thp_tributary-eco-r112,symbol_rate_gbd,47.3653
+thp_tributary-eco-r112,synth_cells,125690
+thp_tributary-eco-r112,timed_endpoints,75218
+thp_tributary-eco-r112,wire_length_um,1.32456e+06
 thp_tributary-r11,base_symbol_rate_gbd,45.4416
 thp_tributary-r11,bench_symbols_per_cycle,32
 thp_tributary-r11,cell_area_um2,22559
@@ -99,3 +116,20 @@ thp_tributary-r111,symbol_rate_gbd,45.4416
 thp_tributary-r111,synth_cells,124628
 thp_tributary-r111,timed_endpoints,75218
 thp_tributary-r111,wire_length_um,1.3241e+06
+thp_tributary-r112,base_symbol_rate_gbd,45.4416
+thp_tributary-r112,bench_symbols_per_cycle,32
+thp_tributary-r112,cell_area_um2,22562.9
+thp_tributary-r112,core_area_um2,45853.5
+thp_tributary-r112,die_area_um2,47775.7
+thp_tributary-r112,eco_cells_changed,563
+thp_tributary-r112,excepted_endpoints,1197
+thp_tributary-r112,exceptions,17
+thp_tributary-r112,hold_slack_ns,0.009809
+thp_tributary-r112,max_delays_ns,27.4147
+thp_tributary-r112,period_ns,0.7042
+thp_tributary-r112,power_mw,239.209
+thp_tributary-r112,setup_slack_ns,0.018153
+thp_tributary-r112,symbol_rate_gbd,45.4416
+thp_tributary-r112,synth_cells,125690
+thp_tributary-r112,timed_endpoints,75218
+thp_tributary-r112,wire_length_um,1.32455e+06
