@@ -44,6 +44,7 @@ v3   release, 1.1     4        +18.2 (+5.9)     0 (0)          +9.8       0     
 g1   sign-off, 1.1.1  4        +18.2 (+5.9)     0 (0)          +9.8       0         pass  26,304
 v4   release, 1.1.1   4        +18.2 (+5.9)     0 (0)          +9.8       0         pass  26,304
 h1   sign-off, 1.1.2  4        +18.2 (+5.9)     0 (0)          +9.8       0         pass  26,308
+v5   release, 1.1.2   4        +18.2 (+5.9)     0 (0)          +9.8       0         pass  26,308
 ===  ===============  =======  ===============  =============  =========  ========  ====  ===============
 
 Synthesis slack (s1) is the tool's own figure with ideal clocks and no
@@ -108,6 +109,8 @@ build folder, with the same figures, held to those of run g1.
 Run h1 is release 1.1.2's edit of 42 cells on both release 1.1.1
 revisions and the whole sign-off of each, in a build folder whose earlier
 stages were current, with the sign-off command's figures as for run f4.
+Run v5 is release 1.1.2 signed off with the release bars in run h1's
+build folder, with the same figures, held to those of run h1.
 
 ``runs/signoff.csv`` holds the main figures of run r7 for the base and of
 run e2 for the ECO revision (runs r5 and e1 before them), and those of run
